@@ -1,0 +1,54 @@
+Design review
+=============
+
+The plan was read by engineers who had no part in it, with the requirements and the plan only. They worked
+concrete cases through the design and reported the faults that a failing case showed. A second reading of the
+fixed plan found six more. Each fault, its fix and the test or run that covers it are listed below. The bench
+case names are those of tests/cases.
+
+=== ====================================================== ======== ================================================== ======================================
+ID  Failing case                                           Severity Fix                                                Covered by
+=== ====================================================== ======== ================================================== ======================================
+R1  A negative correction in an 11-symbol cycle takes      serious  c is added to both candidate sums, the sign of s11 acquisition; the model's range
+    acc below 0, so lane 0 needs sample -3, outside the             selects the count and lane 11's valid bit, and     assertion in every case
+    window                                                          abs(c) is saturated below 1/8 sample
+R2  A short core reset replays the last ring access, a     serious  each domain's reset state crosses into the other,  core_reset, ring_reset,
+    ring reset invents one at address 0                             each side reloads its last-seen toggle, minimum    both_resets
+                                                                    resets of 64 and 8 cycles
+R3  Gated report FIFO pointers miss the synchronous        serious  the domain reset is ORed into every clock-gate     core_reset (reports queued),
+    reset, so queued reports survive a core reset                   enable                                             four-state reset simulation
+R4  The timer can take the wrong frame parity and open     serious  first pulse cycle-aligned, parity errors realign   frame_parity, frame_pulse_errors
+    every burst about 6 symbols early                               and count, releases wait for an agreeing pulse,
+                                                                    swap at the predicted frame end
+R5  A fixed release lead overwrites the staging register   serious  release when the staging register is free, drop    gaps_and_short_bursts,
+    of a short burst, and a long gap breaks the 4-cycle             short-lead and short bursts, nominal stepping      back_to_back
+    hand-over                                                       until the burst joins
+R6  A burst opens in the nominal lane although the NCO     serious  symbol 0 in lane j + w, length and preamble index  lane_shift_wrap
+    placed its symbol 0 one lane later                              counted in NCO symbols
+R7  A port output stays high in the edge that first sees   serious  the five core handshake outputs and                core_reset, ring_reset
+    a reset, so a transfer is taken and lost                        ``ring_out_valid`` are gated with the registered
+                                                                    reset
+R8  The first error term of a burst pairs its symbol 0     minor    a term is kept only when both symbols carry the    back_to_back
+    with the last symbol of the previous burst                      same burst tag
+R9  The increments lag a preloaded frequency by one cycle  minor    the increments load the burst's frequency at its   back_to_back
+                                                                    join edge
+R10 Report fields do not fit 64 bits at full width         minor    field widths and truncation fixed                  every report of every case
+D1  A lane shift that changes between preload and start    serious  a lane-shift counter tracks nominal against NCO    lane_shift_wrap
+    opens the burst in the wrong lane                               counts since the preload, and the start follows
+                                                                    the NCO count
+D2  Nothing decides between a stored loop state and a      serious  state_valid flops, cleared by reset and by a       arbitration
+    newer baseline                                                  baseline write, which also updates the staging
+                                                                    register and marks the running burst
+D3  A descriptor stalled across the bank swap lands in     serious  descriptors carry their frame number modulo 4 and  frame_pulse_errors, arbitration
+    the next frame's bank                                           are discarded and counted when it differs
+D4  A toggle that a one-domain reset clears looks like a   serious  the receiver acts on a change only after three     core_reset, ring_reset,
+    request or an acknowledge                                       cycles without the other domain's reset            both_resets
+D5  A missing frame pulse moves a frame by half a cycle    serious  a missing pulse keeps the prediction and counts,   gaps_and_short_bursts,
+                                                                    an early pulse when 132,813 is predicted sets the  frame_parity, frame_pulse_errors
+                                                                    half-cycle phase
+D6  An asynchronous reset assertion reaches synchronous    serious  reset_sync synchronizes assertion too and is the   both_resets, every reset case;
+    logic at an arbitrary time                                      only reset of its domain; output gates use it      four-state reset simulation
+=== ====================================================== ======== ================================================== ======================================
+
+Two budget figures were found within limits and are watched rather than fixed: the local density of the lane
+band after scan and repair growth, and the write hold at the SRAM inputs at the fast corner.

@@ -22,25 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bcdr_tb",
-    "files": ["tb/bcdr_tb.sv"],
+    "files": [
+      "tb/ring_master.sv",
+      "tb/bcdr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload"]
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+case=workload +figure=symbols_per_kcycle",
+      "+case=back_to_back +figure=turnaround_cycles",
+      "+case=gaps_and_short_bursts",
+      "+case=lane_shift_wrap",
+      "+case=frame_parity",
+      "+case=frame_pulse_errors",
+      "+case=acquisition",
+      "+case=core_reset",
+      "+case=ring_reset",
+      "+case=both_resets",
+      "+case=arbitration"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bcdr_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_symbols_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was read by engineers who had no part in it, with the requirements and the plan only. They worked
-concrete cases through the design and reported the faults that a failing case showed. A second reading of the
-fixed plan found six more. Each fault, its fix and the test or run that covers it are listed below. The bench
+The plan was reviewed against the requirements before any design work, and every fault below was shown by
+a failing case. A second reading of the fixed plan found six more (D1 to D6). Each fault, its fix and the test or run that covers it are listed below. The bench
 case names are those of tests/cases.
 
 === ====================================================== ======== ================================================== ======================================

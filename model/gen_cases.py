@@ -316,9 +316,11 @@ class Bench:
             self.next_allowed = m + 1
 
 
-def write_records(path, records, end):
+def write_records(path, records, end, keep_order=False):
+    # ring requests of one cycle stay in issue order, since the bench sends them in file order
+    key = (lambda item: item[0]) if keep_order else (lambda item: (item[0], item[1]))
     with open(path, "w") as handle:
-        for cycle, kind, value in sorted(records, key=lambda item: (item[0], item[1])):
+        for cycle, kind, value in sorted(records, key=key):
             handle.write(f"{cycle:06x}{kind:02x}{value & ((1 << 96) - 1):024x}\n")
         handle.write(f"{end:06x}ff{0:024x}\n")
 
@@ -337,7 +339,7 @@ def play(scenario, folder, log):
     write_records(os.path.join(folder, "stimulus.hex"), bench.stimulus, scenario.cycles)
     write_records(os.path.join(folder, "expect.hex"), bench.expect, scenario.cycles)
     ring = [(entry[0], entry[1], entry[2]) for entry in bench.ring_records]
-    write_records(os.path.join(folder, "ring.hex"), ring, ring_cycles)
+    write_records(os.path.join(folder, "ring.hex"), ring, ring_cycles, keep_order=True)
     if bench.request_index != len(bench.requests) or bench.outstanding is not None:
         raise RuntimeError(f"{scenario.name}: ring requests left without a response")
     figure = 1000 * bench.symbols // bench.burst_cycles if bench.burst_cycles else 0

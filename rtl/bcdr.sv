@@ -54,6 +54,10 @@ module bcdr #(
   // burst timer
   logic               nominal_twelve;
   logic        [27:0] nominal_phase;
+  logic signed [30:0] nominal_above;
+  logic signed [30:0] nominal_below;
+  logic signed [30:0] twice_above;
+  logic signed [30:0] twice_below;
   logic        [27:0] projected_phase;
   logic signed [23:0] lead_current;
   logic signed [23:0] lead_next_frame;
@@ -92,6 +96,10 @@ module bcdr #(
     .frame_pulse        (frame_pulse),
     .nominal_twelve     (nominal_twelve),
     .nominal_phase      (nominal_phase),
+    .nominal_above      (nominal_above),
+    .nominal_below      (nominal_below),
+    .twice_above        (twice_above),
+    .twice_below        (twice_below),
     .projected_phase    (projected_phase),
     .lead_current       (lead_current),
     .lead_next_frame    (lead_next_frame),
@@ -211,6 +219,10 @@ module bcdr #(
     .burst_end          (burst_end),
     .burst_ended        (burst_ended),
     .nominal_phase      (nominal_phase),
+    .nominal_above      (nominal_above),
+    .nominal_below      (nominal_below),
+    .twice_above        (twice_above),
+    .twice_below        (twice_below),
     .projected_phase    (projected_phase),
     .burst_load         (burst_load),
     .burst_position     (burst_position),

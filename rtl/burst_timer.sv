@@ -4,6 +4,10 @@ module burst_timer (
   input  logic               frame_pulse,
   output logic               nominal_twelve,
   output logic        [27:0] nominal_phase,
+  output logic signed [30:0] nominal_above,
+  output logic signed [30:0] nominal_below,
+  output logic signed [30:0] twice_above,
+  output logic signed [30:0] twice_below,
   output logic        [27:0] projected_phase,
   output logic signed [23:0] lead_current,
   output logic signed [23:0] lead_next_frame,
@@ -202,6 +206,30 @@ module burst_timer (
 
   assign projected_phase = phase_ahead;
 
+  // the grid phase with one nominal period added or taken away, single and
+  // doubled, for the wrap of the ending state, which then needs only three
+  // terms per sum in its cycle
+  localparam logic signed [30:0] NOMINAL_PERIOD = 31'sd137544691;
+
+  always_ff @(posedge clk) begin
+    if (reset || (realign && !realign_half)) begin
+      nominal_above <= NOMINAL_PERIOD;
+      nominal_below <= -NOMINAL_PERIOD;
+      twice_above <= NOMINAL_PERIOD;
+      twice_below <= -NOMINAL_PERIOD;
+    end else if (realign) begin
+      nominal_above <= 31'sd255127602;
+      nominal_below <= -31'sd19961780;
+      twice_above <= 31'sd372710513;
+      twice_below <= 31'sd97621131;
+    end else begin
+      nominal_above <= $signed({3'b000, phase_next}) + NOMINAL_PERIOD;
+      nominal_below <= $signed({3'b000, phase_next}) - NOMINAL_PERIOD;
+      twice_above <= $signed({2'b00, phase_next, 1'b0}) + NOMINAL_PERIOD;
+      twice_below <= $signed({2'b00, phase_next, 1'b0}) - NOMINAL_PERIOD;
+    end
+  end
+
   // first nominal symbol of the cycle
   // with it run the earliest start the minimum lead allows, for a
   // descriptor of the current frame and one of the next, so the release
@@ -246,7 +274,7 @@ module burst_timer (
     end
   end
 
-  // the NCO's burst
+  // the nco's burst
   logic signed [23:0] start_position;
   logic signed [23:0] position_next;
   logic signed [23:0] distance;
@@ -320,7 +348,7 @@ module burst_timer (
     end
   end
 
-  // start, in the first pending cycle whose NCO symbols reach the start
+  // start, in the first pending cycle whose nco symbols reach the start
   // a start already below nco_base opens in lane 0
   logic signed [23:0] target;
   logic        [3:0]  start_lane;

@@ -14,6 +14,10 @@ module state_manager (
   input  logic               burst_end,
   input  logic               burst_ended,
   input  logic        [27:0] nominal_phase,
+  input  logic signed [30:0] nominal_above,
+  input  logic signed [30:0] nominal_below,
+  input  logic signed [30:0] twice_above,
+  input  logic signed [30:0] twice_below,
   input  logic        [27:0] projected_phase,
   output logic               burst_load,
   output logic signed [23:0] burst_position,
@@ -50,25 +54,28 @@ module state_manager (
   localparam logic signed [23:0] FRAME_SYMBOLS = 24'sd1555200;
 
   // ending state candidate, registered every cycle from acc(n), g(n), F(n)
-  // so that the cycle that turns out to be E is already held at edge E+1
-  logic signed [30:0] difference;
-  logic signed [30:0] period_end;
+  // so that the cycle that turns out to be E is already held at edge E+1;
+  // the grid terms come with the period folded in, three terms per sum
+  logic signed [30:0] phase_value;
+  logic signed [30:0] frequency_value;
+  logic signed [27:0] difference;
   logic signed [30:0] above;
   logic signed [30:0] below;
   logic signed [27:0] wrapped;
 
-  assign difference = $signed({3'b000, phase}) - $signed({3'b000, nominal_phase});
-  assign period_end = NOMINAL_PERIOD + 31'(frequency);
-  assign above = (difference <<< 1) - period_end;
-  assign below = (difference <<< 1) + period_end;
+  assign phase_value = $signed({3'b000, phase});
+  assign frequency_value = 31'(frequency);
+  assign difference = 28'(phase_value - $signed({3'b000, nominal_phase}));
+  assign above = (phase_value <<< 1) - twice_above - frequency_value;
+  assign below = (phase_value <<< 1) - twice_below + frequency_value;
 
   always_comb begin
     if (above > 0) begin
-      wrapped = 28'(difference - period_end);
+      wrapped = 28'(phase_value - nominal_above - frequency_value);
     end else if (below <= 0) begin
-      wrapped = 28'(difference + period_end);
+      wrapped = 28'(phase_value - nominal_below + frequency_value);
     end else begin
-      wrapped = 28'(difference);
+      wrapped = difference;
     end
   end
 

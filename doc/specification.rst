@@ -195,7 +195,7 @@ Interpolator
 ------------
 
 Each of the 12 lanes interpolates its symbol from TAPS samples of the cycle's window (top parameter TAPS, 4, 6
-or 8, planned 6). The window of cycle n holds samples -(TAPS/2 - 1) to 12 + TAPS/2 of the cycle: samples below
+or 8; the block is built with 4, the value whose first synthesis came nearest the planned 50,000 cells). The window of cycle n holds samples -(TAPS/2 - 1) to 12 + TAPS/2 of the cycle: samples below
 0 are the last samples of cycle n-1, and samples 12 and above are samples 0, 1, ... of cycle n+1. Tap k
 (k = 0 to TAPS-1) of lane i uses window sample b_i - (TAPS/2 - 1) + k and coefficient h[phase][k], where phase
 is the lane's phase index. Because b_i is i or i+1, each tap selects between two samples (three for lane 11).

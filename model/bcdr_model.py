@@ -151,7 +151,7 @@ class Access:
 class Core:
     """Core clock domain of the block."""
 
-    def __init__(self, taps=6, sram_seed=None):
+    def __init__(self, taps=4, sram_seed=None):
         self.taps = taps
         self.before = taps // 2 - 1
         self.table = [tuple(row) for row in coefficient_table(taps)]
@@ -656,7 +656,7 @@ class Core:
             elif 1 <= self.predicted - n <= WINDOW_CYCLES and self.read_ahead < self.write_count:
                 target = (self.fill, self.read_ahead, 1)
             if target is not None and not (bank_write_next is not None and bank_write_next[0] == target[0]):
-                slot_next = Slot("read", n + 2)
+                slot_next = Slot("read", n + 1)
                 slot_next.onu = target[0]
                 slot_next.descriptor = target[1]
                 slot_next.frames = target[2]
@@ -1038,7 +1038,7 @@ class Ring:
 class Model:
     """Both clock domains of the block on one timeline."""
 
-    def __init__(self, taps=6, sram_seed=None):
+    def __init__(self, taps=4, sram_seed=None):
         self.core = Core(taps, sram_seed)
         self.ring = Ring()
 

@@ -1,5 +1,5 @@
 module interpolator_lane #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   input  logic                  clk,
   input  logic                  reset,

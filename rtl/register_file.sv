@@ -266,11 +266,17 @@ module register_file (
           end
         end
         DECODE: begin
-          access_state <= window_access ? WINDOW : IDLE;
+          if (window_access) begin
+            access_state <= WINDOW;
+          end else begin
+            access_state <= IDLE;
+          end
         end
         WINDOW: begin
-          if (window_presented) begin
-            access_state <= commit ? IDLE : READ;
+          if (window_presented && commit) begin
+            access_state <= IDLE;
+          end else if (window_presented) begin
+            access_state <= READ;
           end
         end
         READ: begin

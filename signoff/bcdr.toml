@@ -2,8 +2,11 @@ include = "signoff/bcdr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/bcdr/base/1_synth.v"
+synth = "build/flow/results/asap7/bcdr/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/bcdr/base/6_final.odb"
 gds = "build/flow/results/asap7/bcdr/base/6_final.gds"
 

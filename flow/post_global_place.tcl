@@ -1,0 +1,4 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# buffers that placement added join the supply nets
+global_connect

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place ci-place check-floorplan clean-flow
+.PHONY: synth floorplan place ci-place check-floorplan clean-flow picture ci FORCE
 
 # implementation flow through global placement
 
@@ -21,29 +21,46 @@ RTL_FILES = $(wildcard rtl/*.sv)
 FLOORPLAN_SCRIPTS = flow/dont_use.tcl flow/south_band.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
+# a stage reruns when the content of its inputs changes, not their dates, so a
+# fresh checkout over a kept build folder redoes nothing
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk
+PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl
+
+$(FLOW_WORK)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(FLOW_WORK)/synth.inputs: INPUTS = $(SYNTH_INPUTS)
+$(FLOW_WORK)/floorplan.inputs: INPUTS = $(FLOORPLAN_SCRIPTS)
+$(FLOW_WORK)/place.inputs: INPUTS = $(PLACE_INPUTS)
+
+FORCE:
+
 synth: $(FLOW_WORK)/synth.stamp
 floorplan: $(FLOW_WORK)/floorplan.stamp
 place: $(FLOW_WORK)/place.stamp
 
-$(FLOW_WORK)/synth.stamp: $(RTL_FILES) constraints/func.sdc flow/config.mk
+$(FLOW_WORK)/synth.stamp: $(FLOW_WORK)/synth.inputs
 	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth
 	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	touch $@
 
 # the stamps decide what is stale, and the ORFS steps run unconditionally, so
 # that a later stage never resynthesizes with the later dont-use list
-$(FLOW_WORK)/floorplan.stamp: $(FLOW_WORK)/synth.stamp $(FLOORPLAN_SCRIPTS)
+$(FLOW_WORK)/floorplan.stamp: $(FLOW_WORK)/synth.stamp $(FLOW_WORK)/floorplan.inputs
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_floorplan
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
 	touch $@
 
-$(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.stamp flow/post_global_place.tcl flow/scan_stitch.tcl
+$(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.stamp $(FLOW_WORK)/place.inputs
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_place
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 # the flow's own settings, for the checks below
-$(FLOW_WORK)/settings.tcl: flow/config.mk
+$(FLOW_WORK)/settings.tcl: $(FLOW_WORK)/synth.inputs
 	rm -f $(FLOW_OBJECTS)/vars.*
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' vars
 	cp $(FLOW_OBJECTS)/vars.tcl $@
@@ -63,3 +80,13 @@ ci-place: $(FLOW_WORK)/place.stamp $(FLOW_WORK)/settings.tcl
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# placement picture for the run records
+picture: $(FLOW_WORK)/place.stamp
+	openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.png
+
+# everything that a landing runs
+-include tests/tests.mk
+
+ci: cases-check bench ci-place

@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with the committed func.sdc (setup) and at
+the fast corner (hold), in ps. Hold before the clock tree is built is read with ideal clocks and is not a
+sign-off figure. Overflow is global-route overflow, DRC the router's violation count, and area the standard-cell
+and macro area in um2.
+
+=== ============================ ================= ======= ========= ====== ======== ===== ========= ===========
+Run Commit of the RTL and flow   Stage reached     WNS     TNS (ns)  Hold   Overflow DRC   Area      Record
+=== ============================ ================= ======= ========= ====== ======== ===== ========= ===========
+r00 19fd000 (TAPS 4, 6, 8)       synthesis         n/a     n/a       n/a    n/a      n/a   9,450 at  taps_sizing
+                                                                                           TAPS 4
+r01 31ad672 (TAPS 4)             global placement  -143.8  -51.2     -14.5  not run  n/a   10,173    r01_first_placement
+=== ============================ ================= ======= ========= ====== ======== ===== ========= ===========

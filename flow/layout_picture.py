@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -27,4 +28,4 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 900, 660)
+view.save_image(png_file, width, width * 11 // 15)

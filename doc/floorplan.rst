@@ -1,0 +1,59 @@
+Floorplan and power
+===================
+
+Outline
+-------
+
+The outline follows from the synthesized area. At TAPS = 4 the netlist holds 9,499 um2 of cells and SRAMs, of
+which the four SRAMs take 2,809 um2 (16.72 x 42.0 um each). At 54% starting utilization the core needs
+9,499 / 0.54 = 17,590 um2, which at 1.4:1 gives a core of 156.92 x 112.05 um (snapped to the row and site
+grid) inside a 2 um margin. The flow derives these figures from CORE_UTILIZATION and CORE_ASPECT_RATIO on every
+run, so they follow the netlist until the outline is frozen.
+
+South band
+----------
+
+The SRAMs stand in R0 or MY, flush with the south core edge. Each SRAM has all of its pins on M4 along one long
+edge, so each pair faces its pin edges across a 20 um channel that holds the logic between them and leaves
+about 10 um at each pin edge for hold buffers:
+
+============================= =========== ====================================================
+Instance                      Orientation Place
+============================= =========== ====================================================
+u_grant_queue.u_bank0         MY          core's west edge, pins east
+u_grant_queue.u_bank1         R0          20 um east of bank 0, pins west
+u_state_manager.u_loop_state  MY          west of the core's centre line, pins east
+u_state_manager.u_baseline    R0          20 um east of the loop-state SRAM, pins west
+============================= =========== ====================================================
+
+The ``map_`` pins sit on the south edge under the grant channel and ``clk`` under the state channel, so the
+grant-queue logic and the state manager settle between their SRAMs. Each SRAM has a 2 um halo, and the tap step
+cuts the rows by the same amount. The band is 44 um high.
+
+North band
+----------
+
+Above the south band 68 um of height remain for the 12 interpolator lanes, about 5.7 um (21 rows) a lane.
+Lane i takes samples i - 1 to i + 2 of its cycle at TAPS = 4, so the sample window stays local to each lane.
+The ``adc_sample`` pins run down the west edge in sample order, north to south, over the lane band, and the
+``eq_`` pins of each lane sit on the east edge at the lane's height, with ``eq_burst_start`` and
+``eq_burst_end`` at the middle. The remaining south pins run west to east in the order ``map_``,
+``frame_pulse``, ``clk``, ``rst_n``, ``rpt_``, ``scan_``, ``ring_``.
+
+Power grid
+----------
+
+================ ========= =========== ==========================================================
+Layer            Width um  Pitch um    Use
+================ ========= =========== ==========================================================
+M1, M2           0.018     0.54        rails on every row
+M5               0.12      5.4         vertical straps; 2.7 um over the SRAMs, which meet their M4 pins
+M6               0.288     5.4         horizontal straps
+M7               0.544     10.8        vertical straps, the block's supply pins
+M8, M9           none                  left to the chip's grid
+================ ========= =========== ==========================================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the default via arrays break the
+deck's V6 spacing. The static drop is to be analysed with feed points on the M7 straps where the chip's M8
+straps would cross them, at 3 mW for each SRAM, against 2.5% of the supply on each rail. That analysis has not
+been run yet.

@@ -81,9 +81,11 @@ class Scenario:
         self.descriptors = []
         self.ready = [(0, 1)]
         self.requests = []
+        self.loose_words = []
         self.frame_origin = None
         self.sram_seed = None
         self.notes = []
+        self.marks = {}
 
     # physical layer
     def transmit(self, onu, frame, start, length, ptype, payload_seed=None):
@@ -141,6 +143,10 @@ class Scenario:
         address = ADDRESS[name] if isinstance(name, str) else name
         self.requests.append((cycle, (NODE_ID << 29) | address, 0))
 
+    def ring_word(self, cycle, word):
+        """A single word on ring_in in exactly this ring cycle, with no response expected."""
+        self.loose_words.append((cycle, word))
+
     def baseline(self, cycle, onu, word):
         self.write(cycle, "BASELINE_INDEX", onu)
         self.write(cycle, "BASELINE_LOW", word & 0xFFFFFFFF)
@@ -177,6 +183,7 @@ class Bench:
         self.requests = sorted(scenario.requests, key=lambda item: item[0])
         self.request_index = 0
         self.ring_words = []
+        self.loose_words = dict(scenario.loose_words)
         self.outstanding = None
         self.next_allowed = 0
         self.ring_records = []
@@ -279,6 +286,12 @@ class Bench:
                 self.outstanding = [len(self.ring_records), header, data, self.core_reset_near()]
                 self.ring_records.append([cycle, 0x21, (header << 64) | (data << 32)])
                 self.ring_words = [header, data]
+        if m in self.loose_words:
+            if self.ring_words:
+                raise RuntimeError(f"{self.scenario.name}: ring word at ring cycle {m} meets a request")
+            word = self.loose_words.pop(m)
+            self.ring_records.append((m, 0x25, word << 64))
+            return (1, word, NODE_ID, self.ring_rst_value)
         if self.ring_words:
             word = self.ring_words.pop(0)
             return (1, word, NODE_ID, self.ring_rst_value)
@@ -342,6 +355,8 @@ def play(scenario, folder, log):
     write_records(os.path.join(folder, "ring.hex"), ring, ring_cycles, keep_order=True)
     if bench.request_index != len(bench.requests) or bench.outstanding is not None:
         raise RuntimeError(f"{scenario.name}: ring requests left without a response")
+    if bench.loose_words:
+        raise RuntimeError(f"{scenario.name}: ring words left unsent")
     figure = 1000 * bench.symbols // bench.burst_cycles if bench.burst_cycles else 0
     log.append((scenario.name, scenario.cycles, time.time() - begin, figure, bench, model))
     return bench, model
@@ -476,14 +491,14 @@ def case_gaps():
     return sc
 
 
-def probe(scenario_builder, **options):
+def probe(scenario_builder, cycles=None, **options):
     """Runs a scenario once and returns the model's events, for cases that aim at exact cycles."""
     sc = scenario_builder(**options)
     sc.finish_samples()
     bench = Bench(sc)
     model = Model()
     model.core.events = []
-    model.run(sc.cycles, bench)
+    model.run(cycles or sc.cycles, bench)
     return model.core.events, bench
 
 
@@ -627,22 +642,24 @@ def traffic(sc, onus, frame, first_start, count, low, high, guard_low=128, guard
     return bursts, start
 
 
-def case_core_reset():
+def core_reset_plan(start_strobe=None, end_strobe=None):
     sc = Scenario("core_reset", C1 + 26000, 108)
     onus = onu_set(sc, [100, 101, 102])
     setup(sc, onus)
     bursts, _ = traffic(sc, onus, 1, 400, 3, 600, 700)
     bursts.append((onus[0], bursts[-1][1] + 800, 20000, 2))
     schedule(sc, bursts, 1, 400)
+    sc.marks["long"] = (onus[0].onu, symbols_to_cycle(1, bursts[-1][1]) - 20)
     sc.ready = [(0, 0)]
-    reset_at = symbols_to_cycle(1, bursts[-1][1]) + 200
+    # the first reset is asserted in the cycle that shows eq_burst_start of the long burst
+    trial_start = symbols_to_cycle(1, bursts[-1][1]) + 1100
+    reset_at = start_strobe - 2 if start_strobe is not None else trial_start - 900
     for index in range(200):
         sc.map(reset_at - 60 + index // 4, 110, 1000 + 300 * index, 100, 0, 2)
     sc.ready.append((reset_at + 2, 1))
     sc.ready.append((reset_at + 600, 0))
     sc.resets += [(reset_at, 0), (reset_at + 64, 1)]
     sc.read(ring_cycle(reset_at) - 2, "SCRATCH")
-    trial_start = reset_at + 900
     ring = ring_cycle(trial_start)
     sc.baseline(20, 0, 0x0123456789ABC000)
     trials = 80
@@ -665,12 +682,40 @@ def case_core_reset():
         release = ring_cycle(core_at + 64 + 2)
         sc.read(release, "ACCESS_COUNT")
         sc.read(release + 1, "SCRATCH")
-    sc.pulse(ring_to_core(ring + 60 * trials + 20))
+    aligned = ring_to_core(ring + 60 * trials + 20)
+    sc.pulse(aligned)
     ring_end = ring + 60 * trials + 60
     for name in ("FRAME_STATUS", "DESC_FRAME_ERRORS", "REPORT_DROPPED", "ACCESS_COUNT"):
         sc.read(ring_end, name)
-    sc.cycles = ring_to_core(ring_end + 60)
+
+    # a burst in the next frame, and a reset asserted in the cycle that shows its eq_burst_end
+    sc.pulse(aligned + FRAME_CYCLES)
+    sc.map(aligned + 400, onus[1].onu, 1000, 200, 1, 1)
+    saved = sc.frame_origin
+    sc.frame_origin = aligned + 2
+    sc.transmit(onus[1], 1, 1000, 200, 1)
+    sc.frame_origin = saved
+    sc.marks["last"] = (onus[1].onu, aligned + FRAME_CYCLES)
+    if end_strobe is None:
+        sc.cycles = aligned + FRAME_CYCLES + 1000
+    else:
+        sc.resets += [(end_strobe - 2, 0), (end_strobe + 62, 1)]
+        ring_last = ring_cycle(end_strobe + 200)
+        for name in ("FRAME_STATUS", "ACCESS_COUNT"):
+            sc.read(ring_last, name)
+        sc.cycles = ring_to_core(ring_last + 40)
     return sc
+
+
+def case_core_reset():
+    events, _ = probe(core_reset_plan)
+    sc = core_reset_plan()
+    onu, before = sc.marks["long"]
+    first = next(event[1] for event in events if event[0] == "start" and event[2] == onu and event[1] > before)
+    onu, after = sc.marks["last"]
+    last = next(event[1] for event in events if event[0] == "end" and event[2] == onu and event[1] > after)
+    # the strobes reach the port five cycles after their sample cycle
+    return core_reset_plan(first + 5, last + 5)
 
 
 def ring_to_core(ring):
@@ -694,6 +739,10 @@ def case_ring_reset():
         else:
             sc.read(request, "SCRATCH")
         changes += [(request + offset, 0), (request + offset + 8, 1)]
+        # a word in the last cycle of the reset reaches the input register
+        # as the reset ends and must not be taken
+        destination = 2 if index % 2 else NODE_ID
+        sc.ring_word(request + offset + 9, (destination << 29) | ADDRESS["SCRATCH"])
         sc.read(request + offset + 10, "ACCESS_COUNT")
         sc.read(request + offset + 11, "SCRATCH")
     sc.ring_resets = changes
@@ -738,10 +787,20 @@ def case_both_resets():
     return sc
 
 
-def arbitration_plan(extra=()):
+def arbitration_plan(extra=(), last_length=1300):
     sc = Scenario("arbitration", C2 + 5200, 111)
     onus = onu_set(sc, list(range(140, 152)))
     setup(sc, onus)
+    # onu 172 differs from onus[0] in address bit 5 only, 72 and 200 in bit 7;
+    # 173 and 174 have baseline words beyond the offset and frequency limits
+    alias = Onu(onus[0].onu | 32, -0.3, 40)
+    below = Onu(72, 0.2, -30)
+    high = Onu(173, 0.3, 50)
+    low = Onu(174, -0.3, -50)
+    for onu in (alias, below):
+        sc.baseline(20, onu.onu, onu.baseline_word(frequency=int(round(onu.ppm * 1e-6 * T_NOM))))
+    sc.baseline(20, high.onu, high.baseline_word(phase=0.87, frequency=0x123456))
+    sc.baseline(20, low.onu, low.baseline_word(phase=-0.87, frequency=-0x123456))
     bursts = []
     start = 400
     for index in range(150):
@@ -762,6 +821,20 @@ def arbitration_plan(extra=()):
     sc.map(500, 151, late + 150, 100, 0, 1)
     sc.map(500, 150, late + 40000, 100, 0, 2)
     sc.map(501, 151, 200, 100, 0, 1)
+    stored = late + 48000
+    limits = [(below, stored - 1500, 300, 1), (onus[6], stored, 300, 1), (onus[0], stored + 1000, 9000, 2),
+              (alias, stored + 10500, 300, 1), (onus[6], stored + 11500, 300, 1), (onus[0], stored + 12500, 300, 1),
+              (below, stored + 13500, 300, 1), (high, stored + 14500, 64, 0), (low, stored + 15000, 64, 0),
+              (onus[7], FRAME_SYMBOLS - 2000, last_length, 2)]
+    schedule(sc, limits, 1, 502)
+    sc.marks["stored"] = symbols_to_cycle(1, stored)
+    sc.marks["last_onu"] = onus[7].onu
+    ring = ring_cycle(symbols_to_cycle(1, stored + 15064) + 100)
+    for onu in (high, low):
+        sc.write(ring, "STATE_INDEX", onu.onu)
+        sc.read(ring, "STATE_LOW")
+        sc.read(ring, "STATE_HIGH")
+        sc.read(ring, "STATE_VALID")
     sc.ready = [(0, 0), (symbols_to_cycle(1, dense_end) + 200, 1), (symbols_to_cycle(1, dense_end) + 260, 0)]
     for index in range(60):
         sc.ready.append((symbols_to_cycle(1, dense_end) + 300 + 3 * index, index % 2))
@@ -814,8 +887,25 @@ def case_arbitration():
     commit_at(pending[1] + 1000, onus[2].onu, onus[2].baseline_word(phase=onus[2].phase + 0.05))
     forward = first_after(starts, onus[1].onu, stage[1])
     commit_at(forward[1] + 250, onus[1].onu, onus[1].baseline_word(phase=onus[1].phase + 0.02))
-    sc, onus, special, dense_end = arbitration_plan(extra)
+
+    # baseline writes to onus[6], which has a stored state, and to onu 200, whose
+    # twin 72 has one, while neither is staged or running
+    long_burst = first_after(starts, onus[0].onu, sc.marks["stored"])
+    commit_at(long_burst[1] + 150, onus[6].onu, onus[6].baseline_word(phase=onus[6].phase - 0.2))
+    commit_at(long_burst[1] + 600, 200, Onu(200, 0.1, 0).baseline_word())
+
+    # the last burst of frame 1 ends in the cycle in which the read-ahead of
+    # frame 2 is checked, so its prefetch waits for the write-back
+    def retune(events, length):
+        last_onu = sc.marks["last_onu"]
+        end = [event[1] for event in events if event[0] == "end" and event[2] == last_onu and event[1] < C2][-1]
+        keep = next(event[1] for event in events if event[0] == "keep" and event[1] > C2 - 200)
+        return keep - end, length + int(round((keep - end) * 11.71))
+
+    _, last_length = retune(events, 1300)
+    sc, onus, special, dense_end = arbitration_plan(extra, last_length)
     events, _ = probe(lambda: sc)
+    miss, last_length = retune(events, last_length)
 
     # ring window reads that meet a write-back or a prefetch, while the dense traffic runs
     ended = [event for event in events if event[0] == "end" and event[1] < boundary]
@@ -842,7 +932,14 @@ def case_arbitration():
     ring = ring_cycle(quiet)
     extra.append((ring, "write", "DESC_FRAME_ERRORS", 0x40))
     extra.append((0, "map", None, (152, 5000, 100, 0, 3)))
-    sc, onus, special, dense_end = arbitration_plan(extra)
+    for _ in range(4):
+        sc, onus, special, dense_end = arbitration_plan(extra, last_length)
+        if not miss:
+            break
+        events, _ = probe(lambda: sc, cycles=C2)
+        miss, last_length = retune(events, last_length)
+    if miss:
+        raise RuntimeError(f"arbitration: the last burst of frame 1 ends {miss} cycles off the read-ahead check")
     check = access_cycle(ring)
     sc.descriptors[-1] = (check - 1, sc.descriptors[-1][1])
     sc.notes.append(f"counter write meets a frame error in cycle {check}")

@@ -28,6 +28,7 @@ module ring_master (
   localparam logic [7:0] KIND_RESET = 8'h22;
   localparam logic [7:0] KIND_REQUEST_IN_RESET = 8'h23;
   localparam logic [7:0] KIND_REQUEST_REFUSED = 8'h24;
+  localparam logic [7:0] KIND_WORD = 8'h25;
   localparam logic [7:0] KIND_END = 8'hff;
 
   localparam logic [1:0] STATUS_OK = 2'b00;
@@ -37,6 +38,7 @@ module ring_master (
   int record_count = 0;
   int request_index = 0;
   int reset_index = 0;
+  int word_index = 0;
   longint cycle = -1;
 
   // request in flight
@@ -109,7 +111,7 @@ module ring_master (
       end
       previous_cycle = record[127:104];
       case (record[103:96])
-        KIND_REQUEST, KIND_RESET, KIND_REQUEST_IN_RESET, KIND_REQUEST_REFUSED: ;
+        KIND_REQUEST, KIND_RESET, KIND_REQUEST_IN_RESET, KIND_REQUEST_REFUSED, KIND_WORD: ;
         KIND_END: record_count = i;
         default: begin
           stop($sformatf("ring record %0d has unknown kind %0h", i, record[103:96]));
@@ -234,6 +236,27 @@ module ring_master (
     end
   endtask
 
+  // a lone word in exactly its cycle, never in the cycle of a request word;
+  // the cases place it where the node must ignore it, so an output word that
+  // it causes fails the response checks
+  task automatic drive_word();
+    while (word_index < record_count && ring_records[word_index][103:96] != KIND_WORD)
+      word_index = word_index + 1;
+    if (word_index >= record_count || ring_records[word_index][127:104] > cycle)
+      return;
+    if (ring_records[word_index][127:104] < cycle) begin
+      stop($sformatf("ring word record %0d missed its cycle", word_index));
+      return;
+    end
+    if (ring_in_valid) begin
+      stop($sformatf("ring word record %0d meets a request word", word_index));
+      return;
+    end
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_records[word_index][95:64];
+    word_index = word_index + 1;
+  endtask
+
   task automatic issue_request();
     logic [127:0] record;
     ring_in_valid = 1'b0;
@@ -302,13 +325,14 @@ module ring_master (
 
       apply_resets();
       issue_request();
+      drive_word();
       reset_before_last = reset_last;
       reset_last = ring_rst_n;
 
       if (outstanding && cycle - issue_cycle > RESPONSE_TIMEOUT)
         stop($sformatf("no response to header %h issued at ring cycle %0d", request_header, issue_cycle));
       if (loaded && !done && request_index >= record_count && reset_index >= record_count
-          && !outstanding && !data_word_due) begin
+          && word_index >= record_count && !outstanding && !data_word_due) begin
         $display("ring: %0d requests answered, %0d lost to a ring reset", requests_completed, requests_abandoned);
         done = 1'b1;
       end

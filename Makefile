@@ -89,4 +89,4 @@ picture: $(FLOW_WORK)/place.stamp
 # everything that a landing runs
 -include tests/tests.mk
 
-ci: cases-check bench ci-place
+ci: cases-check bench reset-sim ci-place

@@ -78,7 +78,10 @@ module bcdr #(
   logic signed [1:0]  preload_lane_shift;
   logic               burst_active;
   logic               join_now;
-  logic               nominal_period;
+  logic               loop_period;
+  logic               join_period;
+  logic               lane_loop_period;
+  logic               lane_join_period;
   logic               shift_enable;
   logic               burst_end;
   logic               burst_ended;
@@ -120,7 +123,10 @@ module bcdr #(
     .preload_lane_shift (preload_lane_shift),
     .burst_active       (burst_active),
     .join_now           (join_now),
-    .nominal_period     (nominal_period),
+    .loop_period        (loop_period),
+    .join_period        (join_period),
+    .lane_loop_period   (lane_loop_period),
+    .lane_join_period   (lane_join_period),
     .shift_enable       (shift_enable),
     .burst_end          (burst_end),
     .burst_ended        (burst_ended),
@@ -141,6 +147,7 @@ module bcdr #(
   logic               descriptor_frame_error;
   logic               descriptor_dropped;
   logic        [8:0]  descriptors_unread;
+  logic               descriptor_reading;
   logic               checked;
   logic               keep;
   logic        [7:0]  keep_onu;
@@ -168,6 +175,7 @@ module bcdr #(
     .frame_error       (descriptor_frame_error),
     .dropped           (descriptor_dropped),
     .unread            (descriptors_unread),
+    .reading           (descriptor_reading),
     .checked           (checked),
     .keep              (keep),
     .keep_onu          (keep_onu),
@@ -262,10 +270,11 @@ module bcdr #(
   logic               error_acquisition;
   logic signed [15:0] error_sum;
   logic        [22:0] error_square;
-  logic        [7:0]  kp_acquisition;
-  logic        [7:0]  ki_acquisition;
-  logic        [7:0]  kp_tracking;
-  logic        [7:0]  ki_tracking;
+  logic               acquisition_next;
+  logic        [7:0]  kp_acquisition_next;
+  logic        [7:0]  ki_acquisition_next;
+  logic        [7:0]  kp_tracking_next;
+  logic        [7:0]  ki_tracking_next;
   logic        [15:0] lock_threshold;
   logic        [5:0]  lock_count;
 
@@ -275,9 +284,11 @@ module bcdr #(
     .preload_select     (preload_select),
     .preload_phase      (preload_phase),
     .preload_lane_shift (preload_lane_shift),
-    .nominal_period     (nominal_period),
+    .loop_period        (loop_period),
+    .join_period        (join_period),
+    .lane_loop_period   (lane_loop_period),
+    .lane_join_period   (lane_join_period),
     .shift_enable       (shift_enable),
-    .join_select        (join_now),
     .join_frequency     (preload_frequency),
     .frequency          (frequency),
     .correction         (correction),
@@ -292,28 +303,29 @@ module bcdr #(
   );
 
   loop_filter u_loop_filter (
-    .clk               (clk),
-    .reset             (core_reset),
-    .scan_en           (scan_en),
-    .error_kept        (error_kept),
-    .error_tag         (error_tag),
-    .error_acquisition (error_acquisition),
-    .error_sum         (error_sum),
-    .error_square      (error_square),
-    .kp_acquisition    (kp_acquisition),
-    .ki_acquisition    (ki_acquisition),
-    .kp_tracking       (kp_tracking),
-    .ki_tracking       (ki_tracking),
-    .lock_threshold    (lock_threshold),
-    .loop_tag          (loop_tag),
-    .preload_select    (preload_select),
-    .join_select       (join_now),
-    .join_frequency    (preload_frequency),
-    .burst_end         (burst_end),
-    .correction        (correction),
-    .frequency         (frequency),
-    .error_energy      (error_energy),
-    .lock_count        (lock_count)
+    .clk                 (clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .error_kept          (error_kept),
+    .error_tag           (error_tag),
+    .error_acquisition   (error_acquisition),
+    .acquisition_next    (acquisition_next),
+    .error_sum           (error_sum),
+    .error_square        (error_square),
+    .kp_acquisition_next (kp_acquisition_next),
+    .ki_acquisition_next (ki_acquisition_next),
+    .kp_tracking_next    (kp_tracking_next),
+    .ki_tracking_next    (ki_tracking_next),
+    .lock_threshold      (lock_threshold),
+    .loop_tag            (loop_tag),
+    .preload_select      (preload_select),
+    .join_select         (join_now),
+    .join_frequency      (preload_frequency),
+    .burst_end           (burst_end),
+    .correction          (correction),
+    .frequency           (frequency),
+    .error_energy        (error_energy),
+    .lock_count          (lock_count)
   );
 
   // interpolator and detector
@@ -357,6 +369,7 @@ module bcdr #(
     .error_kept        (error_kept),
     .error_tag         (error_tag),
     .error_acquisition (error_acquisition),
+    .acquisition_next  (acquisition_next),
     .error_sum         (error_sum),
     .error_square      (error_square)
   );
@@ -424,10 +437,10 @@ module bcdr #(
     .response_error         (response_error),
     .response_data          (response_data),
     .release_enable         (release_enable),
-    .kp_acquisition         (kp_acquisition),
-    .ki_acquisition         (ki_acquisition),
-    .kp_tracking            (kp_tracking),
-    .ki_tracking            (ki_tracking),
+    .kp_acquisition_next    (kp_acquisition_next),
+    .ki_acquisition_next    (ki_acquisition_next),
+    .kp_tracking_next       (kp_tracking_next),
+    .ki_tracking_next       (ki_tracking_next),
     .lock_threshold         (lock_threshold),
     .fill_frame             (fill_frame),
     .frame_start            (frame_start),
@@ -436,6 +449,7 @@ module bcdr #(
     .frame_half             (frame_half),
     .descriptor_dropped     (descriptor_dropped),
     .descriptors_unread     (descriptors_unread),
+    .descriptor_reading     (descriptor_reading),
     .descriptor_frame_error (descriptor_frame_error),
     .frame_pulse_error      (frame_pulse_error),
     .report_dropped         (report_dropped),

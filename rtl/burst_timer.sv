@@ -28,7 +28,10 @@ module burst_timer (
   input  logic signed [1:0]  preload_lane_shift,
   output logic               burst_active,
   output logic               join_now,
-  output logic               nominal_period,
+  output logic               loop_period,
+  output logic               join_period,
+  output logic               lane_loop_period,
+  output logic               lane_join_period,
   output logic               shift_enable,
   output logic               burst_end,
   output logic               burst_ended,
@@ -349,48 +352,172 @@ module burst_timer (
   end
 
   // start, in the first pending cycle whose nco symbols reach the start
-  // a start already below nco_base opens in lane 0
-  logic signed [23:0] target;
+  // a start already below nco_base opens in lane 0; the target is the
+  // distance plus a shift of -2 to +2, so its compares are made on the
+  // distance for every shift and the shift only selects one
+  logic        [4:0]  below_shifted;
+  logic        [4:0]  at_shifted;
+  logic        [4:0]  negative_shifted;
+  logic        [3:0]  target_lane;
   logic        [3:0]  start_lane;
   logic               below_eleven;
   logic               at_eleven;
+  logic               target_negative;
   logic               start_now;
 
-  assign target = distance + 24'(shift_now);
-  assign below_eleven = target < 24'sd11;
-  assign at_eleven = target == 24'sd11;
-  assign start_lane = target[23] ? 4'd0 : target[3:0];
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      below_shifted[i] = distance < 24'sd13 - 24'(i);
+      at_shifted[i] = distance == 24'sd13 - 24'(i);
+      negative_shifted[i] = distance < 24'sd2 - 24'(i);
+    end
+  end
+
+  always_comb begin
+    case (shift_now)
+      -3'sd2: begin
+        below_eleven = below_shifted[0];
+        at_eleven = at_shifted[0];
+        target_negative = negative_shifted[0];
+      end
+      -3'sd1: begin
+        below_eleven = below_shifted[1];
+        at_eleven = at_shifted[1];
+        target_negative = negative_shifted[1];
+      end
+      3'sd1: begin
+        below_eleven = below_shifted[3];
+        at_eleven = at_shifted[3];
+        target_negative = negative_shifted[3];
+      end
+      3'sd2: begin
+        below_eleven = below_shifted[4];
+        at_eleven = at_shifted[4];
+        target_negative = negative_shifted[4];
+      end
+      default: begin
+        below_eleven = below_shifted[2];
+        at_eleven = at_shifted[2];
+        target_negative = negative_shifted[2];
+      end
+    endcase
+  end
+
+  assign target_lane = distance[3:0] + 4'(shift_now);
+  assign start_lane = target_negative ? 4'd0 : target_lane;
   assign start_now = pending && (below_eleven || (at_eleven && twelve_now));
 
   // end, in the cycle that carries symbol length-1
   // the count runs one cycle behind on the nco's registered count, so the
-  // current count only gates the final compare
+  // current count only gates the final compare, and the compares of the
+  // remainder are made on the count before it for both counts
   logic [20:0] remaining_before;
   logic [20:0] remaining;
+  logic [20:0] remaining_first;
+  logic [16:0] length_upper;
+  logic [4:0]  length_lower;
   logic        within_eleven;
   logic        at_twelve;
 
   assign remaining = remaining_before - (twelve_symbols ? 21'd12 : 21'd11);
-  assign within_eleven = remaining <= 21'd11;
-  assign at_twelve = remaining == 21'd12;
+  assign within_eleven = twelve_symbols ? remaining_before >= 21'd12 && remaining_before <= 21'd23
+                                        : remaining_before >= 21'd11 && remaining_before <= 21'd22;
+  assign at_twelve = remaining_before == (twelve_symbols ? 21'd24 : 21'd23);
   assign burst_end = running && (within_eleven || (at_twelve && twelve_now));
+
+  // length plus start lane, with the carry out of the low four bits
+  // selecting the upper bits or their increment
+  assign length_lower = {1'b0, length[3:0]} + {1'b0, start_lane};
+  assign length_upper = length_lower[4] ? 17'(length[19:4]) + 17'd1 : 17'(length[19:4]);
+  assign remaining_first = {length_upper, length_lower[3:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining_before <= '0;
     end else if (start_now) begin
-      remaining_before <= 21'(length) + 21'(start_lane);
+      remaining_before <= remaining_first;
     end else if (running) begin
       remaining_before <= remaining;
     end
   end
 
   // join, three nominal cycles ahead of the nominal start
-  logic [5:0] join_window;
+  // registered a cycle ahead: the distance and the window of the next cycle
+  // are formed for each frame event, and the window is 33 to 36, so each
+  // distance is compared with all four and the window selects the result; a
+  // burst that starts while pending has joined by then, so pending of the
+  // next cycle is taken as live or pending
+  logic [3:0] normal_within;
+  logic [3:0] aligned_within;
+  logic [3:0] half_within;
+  logic [1:0] window_next;
+  logic       within_next;
+  logic       joined_next;
+  logic       join_next;
+  logic       nominal_next;
 
-  assign join_window = 6'd33 + 6'(nominal_twelve) + 6'(twelve_next) + 6'(twelve_ahead);
-  assign join_now = pending && !joined && distance < $signed({18'd0, join_window});
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      normal_within[i] = normal_distance < 24'sd33 + 24'(i);
+      aligned_within[i] = aligned_distance < 24'sd33 + 24'(i);
+      half_within[i] = half_distance < 24'sd33 + 24'(i);
+    end
+  end
+
+  assign window_next = 2'(twelve_next) + 2'(twelve_ahead) + 2'(step_twelve);
+
+  always_comb begin
+    if (retime) begin
+      within_next = start_position < 24'sd36;
+    end else if (frame_start && half_next) begin
+      within_next = realign ? half_within[2] : half_within[window_next];
+    end else if (frame_start) begin
+      within_next = realign ? aligned_within[3] : aligned_within[window_next];
+    end else begin
+      within_next = normal_within[window_next];
+    end
+  end
+
+  assign joined_next = !burst_load && (join_now || joined);
+  assign join_next = (live || pending) && !joined_next && within_next;
   assign shift_enable = pending && !start_now;
+  assign nominal_next = (live || shift_enable) && !joined && !join_now;
+
+  // period of the next cycle for the nco: the loop's frequency, the joining
+  // burst's, or nominal when neither is set; registered from the next
+  // values of the preload select, the join and the nominal hold, so the
+  // period select in front of the step adders is one gate; a second copy
+  // drives the select for the lane offsets
+  logic loop_period_next;
+  logic join_period_next;
+  (* keep *) logic step_loop;
+  (* keep *) logic step_join;
+  (* keep *) logic lane_loop;
+  (* keep *) logic lane_join;
+
+  assign loop_period_next = !burst_load && !join_next && !nominal_next;
+  assign join_period_next = !burst_load && join_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      join_now <= 1'b0;
+      step_loop <= 1'b1;
+      step_join <= 1'b0;
+      lane_loop <= 1'b1;
+      lane_join <= 1'b0;
+    end else begin
+      join_now <= join_next;
+      step_loop <= loop_period_next;
+      step_join <= join_period_next;
+      lane_loop <= loop_period_next;
+      lane_join <= join_period_next;
+    end
+  end
+
+  assign loop_period = step_loop;
+  assign join_period = step_join;
+  assign lane_loop_period = lane_loop;
+  assign lane_join_period = lane_join;
 
   // burst state
   always_ff @(posedge clk) begin
@@ -404,7 +531,6 @@ module burst_timer (
       pending <= 1'b0;
       running <= 1'b0;
       joined <= 1'b0;
-      nominal_period <= 1'b0;
       tag <= 1'b0;
     end else begin
       burst_ended <= burst_end;
@@ -427,12 +553,7 @@ module burst_timer (
       end else if (burst_end) begin
         running <= 1'b0;
       end
-      if (burst_load) begin
-        joined <= 1'b0;
-      end else if (join_now) begin
-        joined <= 1'b1;
-      end
-      nominal_period <= (live || shift_enable) && !joined && !join_now;
+      joined <= joined_next;
       tag <= tag ^ live;
     end
   end

@@ -18,6 +18,7 @@ module grant_queue (
   output logic               frame_error,
   output logic               dropped,
   output logic        [8:0]  unread,
+  output logic               reading,
   output logic               checked,
   output logic               keep,
   output logic        [7:0]  keep_onu,
@@ -101,9 +102,11 @@ module grant_queue (
   assign read_address = read_ahead ? ahead_read[7:0] : active_read[7:0];
 
   // descriptors of the playing bank that were never read are dropped at the swap
+  // the read decided in the same cycle is given apart, since it is known late
   logic       drop;
 
-  assign unread = active_count - active_read - 9'(decide && !read_ahead);
+  assign unread = active_count - active_read;
+  assign reading = decide && !read_ahead;
 
   always_ff @(posedge clk) begin
     if (reset) begin

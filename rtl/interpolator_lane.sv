@@ -22,7 +22,11 @@ module interpolator_lane #(
   );
 
   // taps and coefficients
+  // the row is registered whole, so synthesis takes it as the read register
+  // of the table; registered tap by tap, it takes the phase register instead
+  // and moves the lookup into the cycle of the lane adders
   logic [9*TAPS-1:0] coefficient_row;
+  logic [9*TAPS-1:0] tap_row;
   logic signed [5:0] tap_sample [TAPS];
   logic signed [8:0] tap_coefficient [TAPS];
 
@@ -34,9 +38,15 @@ module interpolator_lane #(
   );
 
   always_ff @(posedge lane_clk) begin
+    tap_row <= coefficient_row;
     for (int k = 0; k < TAPS; k++) begin
       tap_sample[k] <= advance ? window[6*(k+1) +: 6] : window[6*k +: 6];
-      tap_coefficient[k] <= coefficient_row[9*k +: 9];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      tap_coefficient[k] = tap_row[9*k +: 9];
     end
   end
 

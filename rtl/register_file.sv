@@ -11,10 +11,10 @@ module register_file (
   output logic        response_error,
   output logic [31:0] response_data,
   output logic        release_enable,
-  output logic [7:0]  kp_acquisition,
-  output logic [7:0]  ki_acquisition,
-  output logic [7:0]  kp_tracking,
-  output logic [7:0]  ki_tracking,
+  output logic [7:0]  kp_acquisition_next,
+  output logic [7:0]  ki_acquisition_next,
+  output logic [7:0]  kp_tracking_next,
+  output logic [7:0]  ki_tracking_next,
   output logic [15:0] lock_threshold,
   output logic [1:0]  fill_frame,
   input  logic        frame_start,
@@ -23,6 +23,7 @@ module register_file (
   input  logic        frame_half,
   input  logic        descriptor_dropped,
   input  logic [8:0]  descriptors_unread,
+  input  logic        descriptor_reading,
   input  logic        descriptor_frame_error,
   input  logic        frame_pulse_error,
   input  logic        report_dropped,
@@ -306,6 +307,11 @@ module register_file (
   logic [31:0] baseline_low;
   logic [7:0]  state_index;
 
+  logic [7:0]  kp_acquisition;
+  logic [7:0]  ki_acquisition;
+  logic [7:0]  kp_tracking;
+  logic [7:0]  ki_tracking;
+
   logic scratch_clock;
   logic control_clock;
   logic kp_acquisition_clock;
@@ -411,6 +417,17 @@ module register_file (
     ki_tracking <= {written[7:2], written[1] || reset, written[0]};
   end
 
+  // gains as of the next edge, so that the loop filter can select its gains
+  // a cycle ahead
+  assign kp_acquisition_next = (writing && select_kp_acquisition) || reset ? {written[7] || reset, written[6:0]}
+                                                                           : kp_acquisition;
+  assign ki_acquisition_next = (writing && select_ki_acquisition) || reset ? {written[7:5], written[4] || reset, written[3:0]}
+                                                                           : ki_acquisition;
+  assign kp_tracking_next = (writing && select_kp_tracking) || reset ? {written[7:6], written[5] || reset, written[4:0]}
+                                                                     : kp_tracking;
+  assign ki_tracking_next = (writing && select_ki_tracking) || reset ? {written[7:2], written[1] || reset, written[0]}
+                                                                     : ki_tracking;
+
   always_ff @(posedge lock_threshold_clock) begin
     lock_threshold <= {written[15:10], written[9] || reset, written[8:0]};
   end
@@ -444,14 +461,22 @@ module register_file (
   logic [7:0]  handover_last;
   logic [7:0]  handover_max;
 
+  // the increment comes late from its unit, so both sums are formed and the
+  // increment only selects one
   function automatic logic [15:0] saturate_add(input logic [15:0] base, input logic [8:0] step, input logic carry);
+    logic [16:0] plain;
+    logic [16:0] more;
     logic [16:0] total;
-    total = {1'b0, base} + 17'(step) + 17'(carry);
+    plain = {1'b0, base} + 17'(step);
+    more = {1'b0, base} + 17'(step) + 17'd1;
+    total = carry ? more : plain;
     return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
   logic [15:0] frame_number_base;
   logic [15:0] dropped_base;
+  logic [15:0] dropped_unread;
+  logic [15:0] dropped_unread_reading;
   logic [15:0] frame_errors_base;
   logic [15:0] pulse_errors_base;
   logic [15:0] reports_base;
@@ -466,6 +491,11 @@ module register_file (
   assign lane_errors_base = writing && select_lane_errors ? access_data[15:0] : lane_errors_count;
   assign handover_max_base = writing && select_handover_max ? access_data[7:0] : handover_max;
 
+  // the descriptors left unread at a frame start less the one read in the
+  // same cycle, summed for both cases so that the late read only selects
+  assign dropped_unread = saturate_add(dropped_base, descriptors_unread, descriptor_dropped);
+  assign dropped_unread_reading = saturate_add(dropped_base, descriptors_unread - 9'd1, descriptor_dropped);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_number <= 16'hFFFF;
@@ -479,8 +509,13 @@ module register_file (
       handover_max <= '0;
     end else begin
       frame_number <= frame_number_base + 16'(frame_start);
-      descriptors_dropped_count <= frame_start ? saturate_add(dropped_base, descriptors_unread, descriptor_dropped)
-                                               : saturate_add(dropped_base, 9'd0, descriptor_dropped);
+      if (!frame_start) begin
+        descriptors_dropped_count <= saturate_add(dropped_base, 9'd0, descriptor_dropped);
+      end else if (descriptor_reading) begin
+        descriptors_dropped_count <= dropped_unread_reading;
+      end else begin
+        descriptors_dropped_count <= dropped_unread;
+      end
       frame_errors_count <= saturate_add(frame_errors_base, 9'd0, descriptor_frame_error);
       pulse_errors_count <= saturate_add(pulse_errors_base, 9'd0, frame_pulse_error);
       reports_dropped_count <= saturate_add(reports_base, 9'd0, report_dropped);

@@ -12,6 +12,7 @@ module timing_detector (
   output logic               error_kept,
   output logic               error_tag,
   output logic               error_acquisition,
+  output logic               acquisition_next,
   output logic signed [15:0] error_sum,
   output logic        [22:0] error_square
 );
@@ -186,6 +187,10 @@ module timing_detector (
   always_ff @(posedge detector_clk) begin
     error_sum <= term_sum;
   end
+
+  // the acquisition flag as of the next edge, for the loop filter's gain
+  // select
+  assign acquisition_next = reset ? 1'b0 : enable ? term_acquisition : error_acquisition;
 
   always_ff @(posedge detector_clk) begin
     if (reset) begin

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place ci-place check-floorplan clean-flow picture ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff ci-place check-floorplan clean-flow picture ci FORCE
 
 # implementation flow through global placement
 
@@ -14,8 +14,14 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 SYNTH_DONT_USE = $(DONT_USE) SDF* *_ASAP7_75t_SL
 
+# the platform appends decap cells to FILL_CELLS, and decaps placed after
+# routing break M1 spacing, so the list is replaced on the command line. The
+# filler takes on its neighbour's Vt implant, so both flavours are listed.
+FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  FILL_CELLS='$(FILL)'
 
 RTL_FILES = $(wildcard rtl/*.sv)
 FLOORPLAN_SCRIPTS = flow/dont_use.tcl flow/south_band.tcl flow/pins.tcl flow/scan_swap.tcl \
@@ -59,6 +65,63 @@ $(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.stamp $(FLOW_WORK)/place.inputs
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# back end: detailed placement and clock tree, routing, fill and GDS, and the ECO
+
+# The ECO writes its routed database into a flow variant of its own and
+# finishes it there, so the routed base stays as the router left it. It
+# stops in repair_timing with RSZ-0074 so far (run r03), so make final and
+# make signoff take the routed base.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/bcdr/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/bcdr/eco
+ORFS_ECO = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
+
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS = flow/config.mk
+ECO_INPUTS = flow/eco.tcl constraints/func.sdc
+
+$(FLOW_WORK)/cts.inputs: INPUTS = $(CTS_INPUTS)
+$(FLOW_WORK)/route.inputs: INPUTS = $(ROUTE_INPUTS)
+$(FLOW_WORK)/eco.inputs: INPUTS = $(ECO_INPUTS)
+
+cts: $(FLOW_WORK)/cts.stamp
+route: $(FLOW_WORK)/route.stamp
+final: $(FLOW_WORK)/final.stamp
+eco: $(FLOW_WORK)/eco.stamp
+
+$(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp $(FLOW_WORK)/cts.inputs
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_cts
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts do-4_cts
+	touch $@
+
+$(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp $(FLOW_WORK)/route.inputs
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_route
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt do-5_2_route
+	touch $@
+
+$(FLOW_WORK)/final.stamp: $(FLOW_WORK)/route.stamp
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
+	touch $@
+
+# openroad's output goes through tee, so the written database is the test
+$(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/route.stamp $(FLOW_WORK)/eco.inputs
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/bcdr/eco
+	$(ORFS_ECO) ROUTED_ODB=$(FLOW_RESULTS)/5_2_route.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco run
+	test -f $(ECO_RESULTS)/5_2_route.odb
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ECO) do-gds
+	touch $@
+
+# a whole sign-off from nothing: every stage is built again before the run
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	signoff run signoff/bcdr.toml --out $(CURDIR)/build/signoff/full
+
 # the flow's own settings, for the checks below
 $(FLOW_WORK)/settings.tcl: $(FLOW_WORK)/synth.inputs
 	rm -f $(FLOW_OBJECTS)/vars.*
@@ -88,5 +151,6 @@ picture: $(FLOW_WORK)/place.stamp
 
 # everything that a landing runs
 -include tests/tests.mk
+-include flow/measure.mk
 
 ci: cases-check bench reset-sim ci-place

@@ -53,12 +53,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 
 # clock tree and repair
+# the tree is built of LVT BUFx12f only, and the repair runs in POST_CTS_TCL
+# once the SRAM clocks are hung and the constraints read again
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# setup repair works on the worst fifth of the failing endpoints, because
+# repair over every one gains little while the RTL misses the clock by 100 ps
+export TNS_END_PERCENT = 20
+
 # routing
+# M8 and M9 belong to the chip's grid. Repair after global routing is left
+# to the ECO stage, which reads the routed parasitics.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
 export OR_SEED = 1
+
+# fill and GDS
+# FILL_CELLS is set on the make command line, see the Makefile
+export GDS_ALLOW_EMPTY = fakeram_256x64

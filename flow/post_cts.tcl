@@ -5,7 +5,170 @@ read_sdc $::env(FUNC_SDC_FILE)
 # as before the tree, scan_en stays live in the flow
 unset_case_analysis [get_ports scan_en]
 
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# a tree buffer fed from the clock port through buffers alone, none gated
+proc ungated_tree_buffer {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match */clk [get_full_name $pin]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# SRAM clocks about 40 ps ahead of the register mean, which serves the
+# macros' 50 ps input hold and leaves the read path its time. Each SRAM gets a
+# buffer at its clock pin, fed from the ungated tree net that brings its pin
+# nearest that target. The pick is corrected by the measured arrival, since
+# the wire to the buffer adds a delay that the driver's arrival leaves out.
+# Where the tree's levels lie too far apart, a second buffer adds a stage.
+set block [ord::get_db_block]
+set mean [mean_register_arrival]
+set target [expr {$mean - 40.0}]
+set reach [ord::microns_to_dbu 80]
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [ungated_tree_buffer $inst]} {
+    set output [$inst findITerm Y]
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lassign [$output getAvgXY] found x y
+    lappend candidates [list [$output getNet] $arrival $x $y]
+  }
+}
+
+proc nearest_candidate {candidates x y reach wanted} {
+  set best ""
+  set best_error 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $wanted)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc clock_buffer {block master name x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# the SRAM's arrival with its buffers fed from source, closer picks first
+proc hang_sram {name chain candidates x y reach target} {
+  set wanted $target
+  set tried {}
+  set best {}
+  for {set round 0} {$round < 4} {incr round} {
+    set candidate [nearest_candidate $candidates $x $y $reach $wanted]
+    if {$candidate eq ""} {
+      error "no ungated tree net within reach of $name/clk"
+    }
+    set source [lindex $candidate 0]
+    if {[lsearch -exact $tried [$source getName]] >= 0} {
+      break
+    }
+    lappend tried [$source getName]
+    reconnect [[lindex $chain end] findITerm A] $source
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $source $arrival]
+    }
+    set wanted [expr {[lindex $candidate 1] - ($arrival - $target)}]
+  }
+  reconnect [[lindex $chain end] findITerm A] [lindex $best 0]
+  return [lindex $best 1]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach entry $::sram_clocks {
+  set name [lindex $entry 0]
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  set buffer [clock_buffer $block $buffer_master ${name}_clock_buffer $pin_x $pin_y]
+  reconnect $pin [[$buffer findITerm Y] getNet]
+  set one [hang_sram $name [list $buffer] $candidates $pin_x $pin_y $reach $target]
+  set one_source [[$buffer findITerm A] getNet]
+  if {abs($one - $target) <= 10.0} {
+    continue
+  }
+
+  set stage [clock_buffer $block $stage_master ${name}_clock_stage $pin_x $pin_y]
+  reconnect [$buffer findITerm A] [[$stage findITerm Y] getNet]
+  set two [hang_sram $name [list $buffer $stage] $candidates $pin_x $pin_y $reach $target]
+  if {abs($two - $target) >= abs($one - $target)} {
+    set spare [[$stage findITerm Y] getNet]
+    reconnect [$buffer findITerm A] $one_source
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $spare
+  }
+}
+
+estimate_parasitics -placement
+puts [format "register mean clock arrival %.1f ps, SRAM target %.1f ps" $mean $target]
+foreach entry $::sram_clocks {
+  set name [lindex $entry 0]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set chain ${name}_clock_buffer
+  if {[$block findInst ${name}_clock_stage] ne "NULL"} {
+    set chain ${name}_clock_stage
+  }
+  set source [[[$block findInst $chain] findITerm A] getNet]
+  puts [format "%s/clk from %s: %.1f ps, %.1f ps from the mean" $name [$source getName] \
+    $arrival [expr {$arrival - $mean}]]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -12,4 +12,7 @@ Run Commit of the RTL and flow   Stage reached     WNS     TNS (ns)  Hold   Over
 r00 19fd000 (TAPS 4, 6, 8)       synthesis         n/a     n/a       n/a    n/a      n/a   9,450 at  taps_sizing
                                                                                            TAPS 4
 r01 31ad672 (TAPS 4)             global placement  -143.8  -51.2     -14.5  not run  n/a   10,173    r01_first_placement
+r02 821ee70 (TAPS 4)             clock tree        -119.8  -13.91    met    n/a      n/a   10,726    r02_clock_tree
+r03 821ee70 (TAPS 4)             global route      -146.0  -26.60    -2.4   0        n/a   10,726    r03_route_and_eco
+r03 821ee70 (TAPS 4)             GDS, no ECO       -117.4  -17.08    -6.5   0        0     10,726    r03_route_and_eco
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

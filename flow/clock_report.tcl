@@ -1,0 +1,145 @@
+source $::env(FLOW_SETTINGS)
+set corner $::env(TIMING_CORNER)
+set database $::env(DATABASE)
+
+switch $corner {
+  slow { set libraries $::env(SLOW_LIB_FILES) }
+  fast { set libraries $::env(FAST_LIB_FILES) }
+  default {
+    puts "clock report: FAIL, TIMING_CORNER is '$corner', not slow or fast"
+    exit 1
+  }
+}
+foreach file $libraries {
+  read_liberty $file
+}
+read_db $database
+set block [ord::get_db_block]
+
+foreach clock_port {clk ring_clk} {
+  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      puts "clock report $corner: FAIL, $clock_port drives [[$iterm getInst] getName] directly, so no clock tree is built"
+      exit 1
+    }
+  }
+}
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+
+# clock wires are estimated on M5, where the tree step builds them
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# utilization: cells, taps and macros over the core, fill and decap left out
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
+
+# insertion delay at register clock pins, SRAMs apart
+set arrivals [dict create]
+foreach clock {clk ring_clk} {
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict set arrivals [get_full_name [get_cells -of_objects $pin]] [list $clock $arrival]
+    lappend values $arrival
+  }
+  set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set period($clock) [get_property [get_clocks $clock] period]
+  puts [format "%s insertion delay: mean %.1f ps, min %.1f ps, max %.1f ps over %d registers" $clock \
+    $mean($clock) [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# port registers by interface: the first register behind each input and the
+# last one ahead of each output
+set interfaces {
+  converter {adc_sample*}
+  equalizer {eq_*}
+  map {map_*}
+  report {rpt_*}
+  frame {frame_pulse}
+  reset {rst_n}
+  ring {ring_rst_n ring_node_id* ring_in_* ring_out_*}
+}
+set failures {}
+foreach {interface patterns} $interfaces {
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  set pins {}
+  if {[llength $inputs]} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $arrivals $name]} {
+        lappend registers $name
+      }
+    }
+  }
+  set registers [lsort -unique $registers]
+  if {![llength $registers]} {
+    lappend failures "no port register found for $interface"
+    continue
+  }
+
+  set worst 0.0
+  set worst_name ""
+  foreach name $registers {
+    lassign [dict get $arrivals $name] clock arrival
+    set deviation [expr {$arrival - $mean($clock)}]
+    if {abs($deviation) >= abs($worst)} {
+      set worst $deviation
+      set worst_name $name
+      set worst_clock $clock
+    }
+  }
+  set limit [expr {max(0.05 * $period($worst_clock), 30.0)}]
+  puts [format "port registers %s: %d, worst %+.1f ps from the %s mean at %s (limit %.1f ps)" \
+    $interface [llength $registers] $worst $worst_clock $worst_name $limit]
+  if {abs($worst) > $limit} {
+    lappend failures [format "%s port registers %+.1f ps from the mean" $interface $worst]
+  }
+}
+
+# SRAM clock pins against the register mean, planned about 40 ps ahead
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[[$inst findITerm clk] getNet] eq "NULL"} {
+    lappend failures "$name/clk is not connected"
+    puts "SRAM $name/clk: not connected"
+    continue
+  }
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "SRAM %s/clk: arrival %.1f ps, %+.1f ps from the clk mean (target -40 ps)" $name $arrival [expr {$arrival - $mean(clk)}]]
+}
+
+if {[llength $failures]} {
+  puts "clock report $corner: FAIL, [join $failures {, }]"
+  exit 1
+}
+puts "clock report $corner: PASS"

@@ -24,6 +24,10 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
+# the area script keeps carry trees on every adder, where the default speed
+# script relaxes each path off the worst one into a ripple chain
+export ABC_AREA = 1
+
 # corners for repair
 # the port driver of the SDC is an RVT buffer, so its Liberty is read too,
 # and the make command line keeps RVT cells out of the netlist

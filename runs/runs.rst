@@ -15,4 +15,6 @@ r01 31ad672 (TAPS 4)             global placement  -143.8  -51.2     -14.5  not 
 r02 821ee70 (TAPS 4)             clock tree        -119.8  -13.91    met    n/a      n/a   10,726    r02_clock_tree
 r03 821ee70 (TAPS 4)             global route      -146.0  -26.60    -2.4   0        n/a   10,726    r03_route_and_eco
 r03 821ee70 (TAPS 4)             GDS, no ECO       -117.4  -17.08    -6.5   0        0     10,726    r03_route_and_eco
+r04 5dc9634 (TAPS 4)             global placement  -113.8  -6.24     n/a    n/a      n/a   not read   r04_rtl_timing
+r05 5dc9634, ABC_AREA 1          global placement  +4.8    0         n/a    n/a      n/a   9,917       r05_abc_area
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -7,32 +7,38 @@ symbols per cycle to the equalizer. Each ONU's loop state is kept in SRAM betwee
 from where that ONU ended, or from its ranging baseline. The block is one flat ASAP7 macro, top module `bcdr`,
 clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, full scan and clock gating.
 
-<img src="runs/img/r01_place_small.png" alt="bcdr after global placement, run r01" width="420">
+<img src="runs/img/r05_place_small.png" alt="bcdr after global placement, run r05" width="420">
 
-Global placement of run r01: the four SRAMs in the south band, the interpolator lanes above them.
+Global placement of run r05: the four SRAMs in the south band, the interpolator lanes above them.
 
-**Status: not signed off.** The design is at global placement. Setup misses the clock by 143.8 ps there, and
-clock tree, routing and the layout checks have not been run. signoff/pending lists every open check.
+**Status: not signed off.** The current RTL meets the clock at global placement (+4.8 ps at SS, run r05).
+A first routed GDS of an earlier RTL (run r03) routed without violations and passed the layout, deck and IR-drop
+checks of `signoff`, but missed setup by 117.4 ps and hold by 6.5 ps, and the ECO stage does not run yet. The
+current RTL has not been taken past global placement. signoff/pending lists every open check. The RTL is not
+frozen.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | -143.8 ps at global placement | r01 |
-| Ring clock | 10 ns, asynchronous | crossings +377.4 ps inside the 941 ps bound | r01 |
-| Uncertainty | setup 28 ps, hold 8 ps | in the SDC; early sign-off sdc check passes | r01 |
-| Hold at FF | >= 0 | -14.5 ps before the clock tree (SRAM inputs, estimate) | r01 |
-| Size | about 50,000 cells | 49,695 logic cells at TAPS 4 | r00 |
-| Outline | about 1.4:1, 54% start | 156.92 x 112.05 um core, 54.3% | r01 |
-| Utilization at placement | | 57.9% | r01 |
-| Equalizer ports | 612 ps in and out | +210.3 ps in, +34.0 ps out | r01 |
-| Converter ports | 424 ps in | +414.9 ps | r01 |
-| Layers | M1 to M7 | M1 to M7 in the flow; not routed | r01 |
-| SLVT share | <= 25% of cells | 1.2% at global placement | r01 |
-| Static IR drop | <= 2.5% per rail | not run | |
+| Core clock, SS | 941 ps, setup slack >= 0 | +4.8 ps at global placement; -117.4 ps routed (earlier RTL) | r05, r03 |
+| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +157.1 / +512.0 ps, preload +509.4 / +697.4 ps (placement, ideal clocks) | r05 |
+| Ring clock | 10 ns, asynchronous | crossings within the 941 ps bound | r01 |
+| Uncertainty | setup 28 ps, hold 8 ps | in the SDC; the early sign-off sdc check passes | r05 |
+| Hold at FF | >= 0 | -6.5 ps routed, 15 endpoints (earlier RTL) | r03 |
+| Size | about 50,000 cells | 52,342 logic cells at TAPS 4 | r05 |
+| Outline | about 1.4:1, 54% start | 156.92 x 112.05 um core (1.40:1), 54.3% | r01 |
+| Utilization at placement | | 56.4% | r05 |
+| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met at placement | r05 |
+| Layers | M1 to M7 | routed on M2 to M7, nothing on M8 or M9 | r03 |
+| SLVT share | <= 25% of cells | 0.03% at placement, 6.4% after clock-tree repair (earlier RTL) | r05, r03 |
+| Static IR drop | <= 2.5% per rail, 3 mW per SRAM | VDD 1.41%, VSS 1.26% (earlier RTL) | r03 |
+| SRAM clock | about 40 ps ahead of the register mean | 38 to 49 ps ahead after routing | r03 |
 | Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | bench |
 | Hand-over | <= 4 cycles | 4 | bench |
-| Scan | 8 chains in clk, 1 in ring_clk | 8 x 704/705 and 1 x 196 flops, stitched at placement | r01 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bench |
+| Coverage | 90% lines and branches | 97.75% lines, 94.59% branches | bench |
+| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain (placed netlist of r01) | r05, r01 |
 
 Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench` at the commit that last changed
 rtl/ or tests/cases/. Layout figures come from the run records in runs/.
@@ -62,7 +68,7 @@ Icarus Verilog, KLayout (for the layout picture) and Python 3 with NumPy.
     bash .ci/run
 
 runs `make ci`: the case files are regenerated and compared, `signoff run signoff/bcdr.toml --only
-lock,design,bench,mutants`, and the flow through global placement with its constraint, floorplan and scan checks
+lock,design,bench,mutants`, the four-state reset simulation, and the flow through global placement with its constraint, floorplan and scan checks
 and `signoff run --early` on the placed database.
 
 ## Build
@@ -73,5 +79,8 @@ and `signoff run --early` on the placed database.
 | `make synth`, `make floorplan`, `make place` | the flow through global placement into build/flow |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make picture` | placement picture |
+| `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
+| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml` |
+| `make loop-slack`, `make vt-mix`, `make clock-report`, `make scan-shift`, `make reset-sim` | the project's own measurements |
 
 build/ holds every generated file and is never committed.

@@ -51,3 +51,7 @@ D6  An asynchronous reset assertion reaches synchronous    serious  reset_sync s
 
 Two budget figures were found within limits and are watched rather than fixed: the local density of the lane
 band after scan and repair growth, and the write hold at the SRAM inputs at the fast corner.
+
+D4 rests on the three-cycle hold-off, which the bench exercises only with both synchronizers passing their
+signals in the same cycle, because RTL simulation has no synchronizer skew. A skew between the toggle and the
+reset state of up to one receiving cycle is therefore not shown by any test yet.

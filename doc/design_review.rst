@@ -55,3 +55,9 @@ band after scan and repair growth, and the write hold at the SRAM inputs at the 
 D4 rests on the three-cycle hold-off, which the bench exercises only with both synchronizers passing their
 signals in the same cycle, because RTL simulation has no synchronizer skew. A skew between the toggle and the
 reset state of up to one receiving cycle is therefore not shown by any test yet.
+
+One fault was found in the RTL after the review. After a frame realignment, a burst whose start had already
+passed opened in lane 0 two cycles after its preload, but the lane clock gate opened one edge too late to
+capture the samples of the cycle before, so lane 0 was interpolated from a stale sample. The gate enable is
+now registered from the cycle in which the staging register fills, one cycle ahead of the preload, and
+frame_pulse_errors contains such a burst.

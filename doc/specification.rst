@@ -698,7 +698,9 @@ fields and response data (held stable, sampled by the other side only after the 
 synchronized), and both raw resets into their ``reset_sync``. Clock gates (``clock_gate``, SE on ``scan_en``)
 cover the interpolator lanes (enabled from the preload to the end of the burst plus the pipeline), the detector
 and loop filter, the grant-queue write path, the register file and the report FIFO. A gate never changes a port
-value compared with an ungated clock. Full scan uses 8 chains in ``clk`` and 1 in ``ring_clk``, and the
+value compared with an ungated clock. The lane gate is therefore enabled in the preload cycle itself, because a
+burst whose start a realignment has already passed opens in lane 0 two cycles later, and its first taps use the
+samples of the cycle before. Full scan uses 8 chains in ``clk`` and 1 in ``ring_clk``, and the
 ``reset_sync`` flops are the only unscanned flops.
 
 Floorplan
@@ -799,9 +801,11 @@ lane_shift_wrap      142,375  24 bursts whose start phase plus offset falls on e
                               them with a lane shift that changes between preload and start (R6, D1)
 frame_parity         269,048  alignment, an agreeing pulse, a pulse one cycle early when 132,813 is predicted,
                               bursts at the start and end of frames of both parities (R4, D5)
-frame_pulse_errors   268,439  a far pulse, a pulse early when 132,812 is predicted, a late pulse, no release
+frame_pulse_errors   401,251  a far pulse, a pulse early when 132,812 is predicted, a late pulse, no release
                               without agreement, discarded descriptors at swaps, a full fill bank, counter
-                              and FRAME_NUMBER writes in the cycle of their update (R4, D3, D5)
+                              and FRAME_NUMBER writes in the cycle of their update, then an agreeing pulse
+                              and a realignment in the keep cycle of a burst, which opens in lane 0 of its
+                              first live cycle (R4, D3, D5)
 acquisition          152,375  large starting phase errors at the extreme gain settings, the accumulator
                               crossing the 11/12 boundary with saturated corrections (R1)
 core_reset           187,869  core reset at minimum length in mid-burst with reports queued and map and
@@ -818,7 +822,7 @@ arbitration          271,769  window reads aimed at write-backs and prefetches, 
                               (D2, D3)
 ==================== ======== ==============================================================================
 
-Together the runs take about 2.1 million core cycles. The R and D numbers are those of the design review
+Together the runs take about 2.4 million core cycles. The R and D numbers are those of the design review
 (doc/design_review.rst). Finding R10 (report fields) is covered by every report of every case, and the
 reset-assertion rule (D6) by every reset of the reset cases. Status 10 (bad address) cannot be expressed in the
 ring record format and is left to inspection.

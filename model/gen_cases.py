@@ -576,12 +576,12 @@ def aim(target_cycle):
     return ring
 
 
-def case_frame_errors():
+def frame_errors_plan(realign=None):
     number_ring = 25
     first = access_cycle(number_ring) - 1
     pulse_ring = 120
     far = access_cycle(pulse_ring) - 1
-    sc = Scenario("frame_pulse_errors", far + 2 * FRAME_CYCLES + 1500, 106)
+    sc = Scenario("frame_pulse_errors", far + 3 * FRAME_CYCLES + 1500, 106)
     sc.frame_origin = first + 2
     sc.pulse(first)
     sc.pulse(far)
@@ -602,7 +602,27 @@ def case_frame_errors():
     ring = ring_cycle(late + 500)
     for name in ("FRAME_PULSE_ERRORS", "FRAME_STATUS", "FRAME_NUMBER", "DESC_DROPPED", "DESC_FRAME_ERRORS"):
         sc.read(ring, name)
+
+    # burst kept just before a realignment
+    # a pulse in its keep cycle moves its start into the past, so it opens in
+    # lane 0 of its first live cycle, two cycles after the preload
+    agree = late + FRAME_CYCLES
+    sc.pulse(agree)
+    onu = Onu(45, 0.2, 30)
+    sc.baseline(ring_cycle(late + 600), onu.onu, onu.baseline_word(frequency=int(round(onu.ppm * 1e-6 * T_NOM))))
+    sc.map(late + 700, onu.onu, 5000, 200, 0, 0x25)
+    if realign is not None:
+        sc.pulse(realign)
+        frame, start = divmod(int((realign - 40 - sc.frame_origin) * 12 / SYMBOL_SAMPLES), FRAME_SYMBOLS)
+        sc.transmit(onu, frame, start, 900, 0)
+        sc.read(ring_cycle(realign + 300), "FRAME_PULSE_ERRORS")
     return sc
+
+
+def case_frame_errors():
+    events, _ = probe(frame_errors_plan)
+    keep = next(event[1] for event in events if event[0] == "keep")
+    return frame_errors_plan(keep)
 
 
 def case_acquisition():

@@ -86,6 +86,7 @@ module bcdr #(
   logic               burst_end;
   logic               burst_ended;
   logic        [1:0]  preamble_type;
+  logic               staging_fill;
   logic               lane_enable;
   logic        [11:0] symbol_valid;
   logic               symbol_start;
@@ -113,6 +114,7 @@ module bcdr #(
     .ready_window       (ready_window),
     .ahead_window       (ahead_window),
     .frame_pulse_error  (frame_pulse_error),
+    .staging_fill       (staging_fill),
     .burst_load         (burst_load),
     .burst_position     (burst_position),
     .burst_length       (burst_length),
@@ -223,6 +225,7 @@ module bcdr #(
     .keep_preamble      (keep_preamble),
     .frame_start        (frame_start),
     .staging_free       (staging_free),
+    .staging_fill       (staging_fill),
     .burst_active       (burst_active),
     .burst_end          (burst_end),
     .burst_ended        (burst_ended),

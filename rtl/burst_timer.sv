@@ -18,6 +18,7 @@ module burst_timer (
   output logic               ready_window,
   output logic               ahead_window,
   output logic               frame_pulse_error,
+  input  logic               staging_fill,
   input  logic               burst_load,
   input  logic signed [23:0] burst_position,
   input  logic        [19:0] burst_length,
@@ -614,7 +615,10 @@ module burst_timer (
       end else if (drain != 3'd0) begin
         drain <= drain - 3'd1;
       end
-      lane_enable <= burst_load || burst_active || drain != 3'd0;
+      // the lane gate opens as the staging register fills, a cycle ahead of
+      // the load, because a start already passed at a realignment opens lane 0
+      // two cycles after the load and its first taps reach back into the load cycle
+      lane_enable <= staging_fill || burst_load || burst_active || drain != 3'd0;
     end
   end
 

@@ -209,14 +209,14 @@ module grant_queue (
 
   clock_gate u_capture0_gate (
     .clk         (clk),
-    .enable      (bank0_reading),
+    .enable      (bank0_reading || reset),
     .test_enable (scan_en),
     .gated_clk   (capture0_clock)
   );
 
   clock_gate u_capture1_gate (
     .clk         (clk),
-    .enable      (bank1_reading),
+    .enable      (bank1_reading || reset),
     .test_enable (scan_en),
     .gated_clk   (capture1_clock)
   );

@@ -10,6 +10,7 @@ module state_manager (
   input  logic        [1:0]  keep_preamble,
   input  logic               frame_start,
   output logic               staging_free,
+  output logic               staging_fill,
   input  logic               burst_active,
   input  logic               burst_end,
   input  logic               burst_ended,
@@ -154,7 +155,7 @@ module state_manager (
 
   clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (ring_baseline_go && window_write),
+    .enable      ((ring_baseline_go && window_write) || reset),
     .test_enable (scan_en),
     .gated_clk   (commit_clock)
   );
@@ -202,14 +203,14 @@ module state_manager (
 
   clock_gate u_loop_capture_gate (
     .clk         (clk),
-    .enable      (loop_reading),
+    .enable      (loop_reading || reset),
     .test_enable (scan_en),
     .gated_clk   (loop_capture_clock)
   );
 
   clock_gate u_baseline_capture_gate (
     .clk         (clk),
-    .enable      (baseline_reading),
+    .enable      (baseline_reading || reset),
     .test_enable (scan_en),
     .gated_clk   (baseline_capture_clock)
   );
@@ -389,6 +390,7 @@ module state_manager (
 
   assign staging_load = prefetch_stage[2] || (staging_full && (staged_hit || (burst_ended && forward)));
   assign staging_free = !reserved;
+  assign staging_fill = prefetch_stage[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin

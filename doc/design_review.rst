@@ -61,3 +61,12 @@ passed opened in lane 0 two cycles after its preload, but the lane clock gate op
 capture the samples of the cycle before, so lane 0 was interpolated from a stale sample. The gate enable is
 now registered from the cycle in which the staging register fills, one cycle ahead of the preload, and
 frame_pulse_errors contains such a burst.
+
+Mutants
+-------
+
+The mutant that holds bit 0 of the burst timer's next drain count at 1 survives and cannot be caught, because
+the count then never returns to zero and only keeps the interpolator clock gate open. The extra edges load
+sample, tap, product and sum registers that the normal gate loads again in the three edges before a valid
+symbol uses them, valid, start, end and symbol registers that are already zero, and tags that are read only
+beside a valid symbol, so no port value changes.

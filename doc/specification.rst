@@ -805,10 +805,11 @@ frame_pulse_errors   401,251  a far pulse, a pulse early when 132,812 is predict
                               without agreement, discarded descriptors at swaps, a full fill bank, counter
                               and FRAME_NUMBER writes in the cycle of their update, then an agreeing pulse
                               and a realignment in the keep cycle of a burst, which opens in lane 0 of its
-                              first live cycle (R4, D3, D5)
+                              first live cycle from a preload phase 625 units above the 11/12 boundary, so
+                              the count predicted from the preload decides that cycle's lane 11 (R4, D3, D5)
 acquisition          152,375  large starting phase errors at the extreme gain settings, the accumulator
                               crossing the 11/12 boundary with saturated corrections (R1)
-core_reset           187,869  core reset at minimum length in mid-burst with reports queued and map and
+core_reset           319,282  core reset at minimum length in mid-burst with reports queued and map and
                               report transfers in the assertion cycle, then 80 core resets swept across ring
                               reads and writes with accesses right after each (R2, R3, R7, D4)
 ring_reset           158,241  34 ring resets at minimum length swept across ring reads and writes while bursts

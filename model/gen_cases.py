@@ -576,7 +576,7 @@ def aim(target_cycle):
     return ring
 
 
-def frame_errors_plan(realign=None):
+def frame_errors_plan(realign=None, phase=0.2):
     number_ring = 25
     first = access_cycle(number_ring) - 1
     pulse_ring = 120
@@ -608,7 +608,7 @@ def frame_errors_plan(realign=None):
     # lane 0 of its first live cycle, two cycles after the preload
     agree = late + FRAME_CYCLES
     sc.pulse(agree)
-    onu = Onu(45, 0.2, 30)
+    onu = Onu(45, phase, 30)
     sc.baseline(ring_cycle(late + 600), onu.onu, onu.baseline_word(frequency=int(round(onu.ppm * 1e-6 * T_NOM))))
     sc.map(late + 700, onu.onu, 5000, 200, 0, 0x25)
     if realign is not None:
@@ -622,7 +622,16 @@ def frame_errors_plan(realign=None):
 def case_frame_errors():
     events, _ = probe(frame_errors_plan)
     keep = next(event[1] for event in events if event[0] == "keep")
-    return frame_errors_plan(keep)
+
+    # preload of the kept burst just above the 11/12 boundary
+    # the count of its first cycle is then predicted from the preload phase
+    # alone, and it decides lane 11 of that cycle
+    events, _ = probe(frame_errors_plan, realign=keep)
+    preload = next(event for event in events if event[0] == "preload" and event[2] == 45)
+    grid = preload[3] + T_NOM * preload[4] - int(round(0.2 * S27))
+    wanted = 12 * S27 - 11 * T_NOM + 625
+    offset = min((wanted + turn * T_NOM - grid for turn in (-1, 0, 1)), key=abs)
+    return frame_errors_plan(keep, offset / S27)
 
 
 def case_acquisition():

@@ -7,8 +7,17 @@ Outline
 The outline follows from the synthesized area. At TAPS = 4 the netlist holds 9,499 um2 of cells and SRAMs, of
 which the four SRAMs take 2,809 um2 (16.72 x 42.0 um each). At 54% starting utilization the core needs
 9,499 / 0.54 = 17,590 um2, which at 1.4:1 gives a core of 156.92 x 112.05 um (snapped to the row and site
-grid) inside a 2 um margin. The flow derives these figures from CORE_UTILIZATION and CORE_ASPECT_RATIO on every
-run, so they follow the netlist until the outline is frozen.
+grid) inside a 2.16 um margin. The outline is frozen with the RTL at these figures:
+
+=========== ============================================
+Area        Corners (um)
+=========== ============================================
+Die         (0, 0) to (161.274, 116.385)
+Core        (2.16, 2.16) to (159.084, 114.21)
+=========== ============================================
+
+flow/config.mk gives them as DIE_AREA and CORE_AREA, and the floorplan check holds the flow to them and the
+synthesized netlist to within one point of 54% starting utilization.
 
 South band
 ----------
@@ -57,3 +66,29 @@ The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the defau
 deck's V6 spacing. The static drop is to be analysed with feed points on the M7 straps where the chip's M8
 straps would cross them, at 3 mW for each SRAM, against 2.5% of the supply on each rail. That analysis has not
 been run yet.
+
+Layout measurements
+-------------------
+
+The sign-off command judges timing, port skew, slew, the grid and IR drop. ``make measure`` adds the figures that
+it does not judge, on the final database with extracted parasitics, one corner to an OpenROAD session:
+
+=============================== ================================================ ===============================
+Figure                          Limit                                            Script
+=============================== ================================================ ===============================
+Accumulator loop slack          setup and hold >= 0 at SS and FF, preload path   flow/loop_slack.tcl
+                                included
+SLVT share                      at most 25% of the standard cells                flow/vt_mix.py
+Utilization                     at most 65% after repair and the clock tree      flow/clock_report.tcl
+SRAM clock lead                 30 to 50 ps ahead of the register mean at SS,    flow/clock_report.tcl
+                                0 to 50 ps at FF
+Insertion delay, port skew      reported only                                    flow/clock_report.tcl
+Scan shift                      every chain shifts a pattern, every scan flop    tests/scan_shift/run.py
+                                on a chain of its own clock
+Reset                           no unknown control output after reset            tests/reset_x/run.py
+=============================== ================================================ ===============================
+
+The 65% ceiling leaves the margin that the router needed at this cell count, and the lead window reads the plan's
+"about 40 ps" at the slow corner, where the SRAMs' 50 ps input hold binds. ``make measure-selftest`` runs each
+script on a bad input built from the placed database (a cut clock period, cells swapped to SLVT, a tightened
+utilization limit, a broken or misclocked chain, a removed reset) and fails unless every one of them fails.

@@ -15,26 +15,7 @@ foreach file $libraries {
 }
 read_db $database
 set block [ord::get_db_block]
-
-foreach clock_port {clk ring_clk} {
-  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isSequential]} {
-      puts "clock report $corner: FAIL, $clock_port drives [[$iterm getInst] getName] directly, so no clock tree is built"
-      exit 1
-    }
-  }
-}
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-
-# clock wires are estimated on M5, where the tree step builds them
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+set failures {}
 
 # utilization: cells, taps and macros over the core, fill and decap left out
 set used 0.0
@@ -46,8 +27,51 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-puts [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set utilization_limit $::env(UTILIZATION_LIMIT)
+puts [format "utilization %.1f%% (cells, taps and macros over the core, limit %g%%)" $utilization $utilization_limit]
+if {$utilization > $utilization_limit} {
+  lappend failures [format "utilization %.1f%% over %g%%" $utilization $utilization_limit]
+}
+
+foreach clock_port {clk ring_clk} {
+  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend failures "$clock_port drives [[$iterm getInst] getName] directly, so no clock tree is built"
+      puts "clock report $corner: FAIL, [join $failures {, }]"
+      exit 1
+    }
+  }
+}
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+
+# parasitics: a given SPEF, the routed wires extracted, or the placement
+# estimate with clock wires on M5, where the tree step builds them
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "SPEF"
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+} else {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    puts "clock report $corner: FAIL, $database holds no routed wire to extract"
+    exit 1
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics "extracted"
+}
 
 # insertion delay at register clock pins, SRAMs apart
 set arrivals [dict create]
@@ -61,14 +85,18 @@ foreach clock {clk ring_clk} {
     dict set arrivals [get_full_name [get_cells -of_objects $pin]] [list $clock $arrival]
     lappend values $arrival
   }
+  if {![llength $values]} {
+    puts "clock report $corner: FAIL, no register is clocked by $clock"
+    exit 1
+  }
   set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set period($clock) [get_property [get_clocks $clock] period]
   puts [format "%s insertion delay: mean %.1f ps, min %.1f ps, max %.1f ps over %d registers" $clock \
     $mean($clock) [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
 
 # port registers by interface: the first register behind each input and the
-# last one ahead of each output
+# last one ahead of each output. Their spread is printed for the run records
+# and held to its limit by the sign-off clocks check, not here.
 set interfaces {
   converter {adc_sample*}
   equalizer {eq_*}
@@ -78,7 +106,6 @@ set interfaces {
   reset {rst_n}
   ring {ring_rst_n ring_node_id* ring_in_* ring_out_*}
 }
-set failures {}
 foreach {interface patterns} $interfaces {
   set inputs [get_ports -quiet $patterns -filter "direction == input"]
   set outputs [get_ports -quiet $patterns -filter "direction == output"]
@@ -115,31 +142,36 @@ foreach {interface patterns} $interfaces {
       set worst_clock $clock
     }
   }
-  set limit [expr {max(0.05 * $period($worst_clock), 30.0)}]
-  puts [format "port registers %s: %d, worst %+.1f ps from the %s mean at %s (limit %.1f ps)" \
-    $interface [llength $registers] $worst $worst_clock $worst_name $limit]
-  if {abs($worst) > $limit} {
-    lappend failures [format "%s port registers %+.1f ps from the mean" $interface $worst]
-  }
+  puts [format "port registers %s: %d, worst %+.1f ps from the %s mean at %s" \
+    $interface [llength $registers] $worst $worst_clock $worst_name]
 }
 
-# SRAM clock pins against the register mean, planned about 40 ps ahead
+# SRAM clock pins ahead of the register mean, for the macros' input hold
+# and their read path
+lassign $::env(SRAM_LEAD) lead_min lead_max
+set srams 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  incr srams
   set name [$inst getName]
   if {[[$inst findITerm clk] getNet] eq "NULL"} {
     lappend failures "$name/clk is not connected"
-    puts "SRAM $name/clk: not connected"
     continue
   }
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts [format "SRAM %s/clk: arrival %.1f ps, %+.1f ps from the clk mean (target -40 ps)" $name $arrival [expr {$arrival - $mean(clk)}]]
+  set lead [expr {$mean(clk) - [get_property [get_pins $name/clk] arrival_max_rise]}]
+  puts [format "SRAM %s/clk: %.1f ps ahead of the clk mean (limit %g to %g ps)" $name $lead $lead_min $lead_max]
+  if {$lead < $lead_min || $lead > $lead_max} {
+    lappend failures [format "%s/clk %.1f ps ahead" $name $lead]
+  }
+}
+if {$srams != 4} {
+  lappend failures "$srams SRAMs in place of 4"
 }
 
 if {[llength $failures]} {
-  puts "clock report $corner: FAIL, [join $failures {, }]"
+  puts "clock report $corner ($parasitics): FAIL, [join $failures {, }]"
   exit 1
 }
-puts "clock report $corner: PASS"
+puts "clock report $corner ($parasitics): PASS"

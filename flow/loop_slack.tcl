@@ -24,14 +24,38 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+if {[info exists ::env(CASE_SDC)] && $::env(CASE_SDC) ne ""} {
+  read_sdc $::env(CASE_SDC)
+}
 
+# parasitics: a given SPEF, the routed wires extracted, or the placement
+# estimate where a selftest asks for it on a placed database
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF"
-} else {
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
+} else {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    puts "loop slack $corner: FAIL, $database holds no routed wire to extract"
+    exit 1
+  }
+  if {!$::clock_tree_built} {
+    puts "loop slack $corner: FAIL, $database is routed but clk drives registers directly"
+    exit 1
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics "extracted"
 }
 
 # loop register and its lane copy

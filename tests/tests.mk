@@ -9,7 +9,7 @@ cases-check:
 
 # testbench runs and mutants on the RTL
 bench:
-	signoff run signoff/bcdr.toml --only lock,design,bench,mutants -j 4 --out build/signoff/tests_bench
+	signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/tests_bench
 
 # four-state reset simulation in Icarus
 reset-sim:

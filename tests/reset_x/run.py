@@ -31,19 +31,23 @@ def main():
     compiled = subprocess.run(compile_command, capture_output=True, text=True)
     if compiled.returncode != 0:
         sys.stdout.write(compiled.stdout + compiled.stderr)
-        print("FAIL")
+        print("reset x: FAIL, iverilog stopped")
         return 1
 
     ran = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, cwd=arguments.build)
     with open(log, "w") as handle:
         handle.write(ran.stdout + ran.stderr)
-    lines = [line for line in ran.stdout.splitlines() if line.startswith(("unknown", "RESET_X")) or "cycles after" in line]
-    print("\n".join(lines))
-    if ran.returncode != 0 or "RESET_X PASS" not in ran.stdout or "RESET_X FAIL" in ran.stdout:
-        print("FAIL")
+    lines = ran.stdout.splitlines()
+    for line in lines:
+        if line.startswith("unknown"):
+            print(line)
+    summary = [line for line in lines if "cycles after reset" in line]
+    if ran.returncode != 0 or len(summary) != 1:
+        print(f"reset x: FAIL, the simulation gave no summary, see {log}")
         return 1
-    print("PASS")
-    return 0
+    passed = "RESET_X PASS" in lines and "RESET_X FAIL" not in lines
+    print(f"reset x: {summary[0]}: {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ from collections import defaultdict
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHAINS = 9
+CHAIN_CLOCKS = ["clk"] * 8 + ["ring_clk"]
 MARGIN = 100
 ALTERNATING = 32
 SEED = 7
@@ -43,6 +44,7 @@ def statements(text):
 def read_netlist(text):
     cells = {}
     loads = defaultdict(list)
+    drivers = {}
     for statement in statements(text):
         found = INSTANCE.match(statement)
         if found and found[1] not in ("input", "output", "wire", "assign"):
@@ -51,11 +53,35 @@ def read_netlist(text):
             cells[name] = (cell, pins)
             for pin, net in pins.items():
                 loads[net].append((name, pin))
+                if pin in ("Y", "GCLK"):
+                    drivers[net] = name
             continue
         found = ASSIGN.match(statement)
         if found:
             loads[found[2]].append((found[1], "assign"))
-    return cells, loads
+            drivers[found[1]] = found[2]
+    return cells, loads, drivers
+
+
+def clock_source(net, cells, drivers):
+    """Clock port that a clock pin's net comes from through buffers, inverters and clock gates."""
+    for _ in range(64):
+        if net in ("clk", "ring_clk"):
+            return net
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        if driver not in cells:
+            net = driver
+            continue
+        cell, pins = cells[driver]
+        if cell.startswith("ICG"):
+            net = pins.get("CLK")
+        elif re.match(r"(BUF|HB\d|INV|CKINV)", cell):
+            net = pins.get("A")
+        else:
+            return None
+    return None
 
 
 def next_stage(net, cells, loads):
@@ -149,13 +175,25 @@ def main():
         fail(f"{netlist} does not exist")
     with open(netlist) as handle:
         text = handle.read()
-    cells, loads = read_netlist(text)
+    cells, loads, drivers = read_netlist(text)
 
     # chains, traced from scan_in through SI and QN
     chains = [trace_chain(index, cells, loads) for index in range(CHAINS)]
     for index, (flops, inversions) in enumerate(chains):
         if not flops:
             fail(f"chain {index} holds no flop")
+
+    # every scan flop on a chain, and each chain in its own clock
+    chained = {flop for flops, _ in chains for flop in flops}
+    scan_flops = {name for name, (cell, _) in cells.items() if cell.startswith("SDF")}
+    if scan_flops - chained:
+        missing = sorted(scan_flops - chained)
+        fail(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    for index, (flops, _) in enumerate(chains):
+        for flop in flops:
+            source = clock_source(cells[flop][1].get("CLK"), cells, drivers)
+            if source != CHAIN_CLOCKS[index]:
+                fail(f"chain {index} flop {flop} is clocked from {source}, not {CHAIN_CLOCKS[index]}")
 
     # pattern: alternating bits, then random ones
     cycles = max(len(flops) for flops, _ in chains) + MARGIN

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route eco final signoff ci-place check-floorplan clean-flow picture ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff ci-place check-floorplan clean-flow picture power-sources ci FORCE
 
 # implementation flow through global placement
 
@@ -67,10 +67,10 @@ $(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.stamp $(FLOW_WORK)/place.inputs
 
 # back end: detailed placement and clock tree, routing, fill and GDS, and the ECO
 
-# The ECO writes its routed database into a flow variant of its own and
-# finishes it there, so the routed base stays as the router left it. It
-# stops in repair_timing with RSZ-0074 so far (run r03), so make final and
-# make signoff take the routed base.
+# The ECO repairs the routed database on its own parasitics and writes it
+# into a flow variant of its own, where fill, the final report and the GDS
+# follow, so the routed base stays as the router left it. The variant's final
+# database is the one that sign-off reads.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/bcdr/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/bcdr/eco
 ORFS_ECO = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
@@ -85,7 +85,7 @@ $(FLOW_WORK)/eco.inputs: INPUTS = $(ECO_INPUTS)
 
 cts: $(FLOW_WORK)/cts.stamp
 route: $(FLOW_WORK)/route.stamp
-final: $(FLOW_WORK)/final.stamp
+final: $(FLOW_WORK)/eco.stamp
 eco: $(FLOW_WORK)/eco.stamp
 
 $(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp $(FLOW_WORK)/cts.inputs
@@ -99,12 +99,6 @@ $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp $(FLOW_WORK)/route.inputs
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt do-5_2_route
 	touch $@
 
-$(FLOW_WORK)/final.stamp: $(FLOW_WORK)/route.stamp
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
-	touch $@
-
 # openroad's output goes through tee, so the written database is the test
 $(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/route.stamp $(FLOW_WORK)/eco.inputs
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/bcdr/eco
@@ -116,11 +110,19 @@ $(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/route.stamp $(FLOW_WORK)/eco.inputs
 	$(ORFS_ECO) do-gds
 	touch $@
 
-# a whole sign-off from nothing: every stage is built again before the run
+# A whole sign-off from nothing: every stage is built again, then the
+# command and the project's own scripts run. Each runs whatever the others
+# give, and a failure of any fails the target.
+SIGNOFF_OUT = $(CURDIR)/build/signoff/full
+FINAL_RESULTS = $(ECO_RESULTS)
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	signoff run signoff/bcdr.toml --out $(CURDIR)/build/signoff/full
+	@status=0; \
+	signoff run signoff/bcdr.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) measure MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
+	exit $$status
 
 # the flow's own settings, for the checks below
 $(FLOW_WORK)/settings.tcl: $(FLOW_WORK)/synth.inputs
@@ -141,6 +143,10 @@ ci-place: $(FLOW_WORK)/place.stamp $(FLOW_WORK)/settings.tcl
 	openroad -no_splash -python flow/check_floorplan.py $(PLACED_ODB) $(FLOW_WORK)/settings.tcl
 	signoff run signoff/bcdr.toml --early $(PLACED_ODB)
 
+# feed points for the drop analysis, where the chip's M8 straps cross the M7 straps
+power-sources: $(FLOW_WORK)/place.stamp
+	openroad -no_splash -exit -python flow/power_sources.py $(PLACED_ODB)
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
@@ -153,4 +159,4 @@ picture: $(FLOW_WORK)/place.stamp
 -include tests/tests.mk
 -include flow/measure.mk
 
-ci: cases-check bench reset-sim ci-place
+ci: cases-check bench reset-sim ci-place measure-selftest

@@ -827,3 +827,12 @@ Together the runs take about 2.4 million core cycles. The R and D numbers are th
 (doc/design_review.rst). Finding R10 (report fields) is covered by every report of every case, and the
 reset-assertion rule (D6) by every reset of the reset cases. Status 10 (bad address) cannot be expressed in the
 ring record format and is left to inspection.
+
+RTL freeze
+==========
+
+The RTL is frozen at TAPS = 4 with the lane-gate and clock-gate reset fixes of the first whole sign-off pass. The
+outline is frozen with it: a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um (1.40:1) inside a
+2.16 um margin, which the synthesized netlist fills to 54.1% at the start of placement (doc/floorplan.rst).
+A later change to rtl/ needs a reason from a sign-off or timing report, a review finding or a failing test, and is
+made as an ECO where the plan asks for one.

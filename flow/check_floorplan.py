@@ -6,6 +6,8 @@ import odb
 
 SRAM = "fakeram_256x64"
 UTILIZATION = 0.54
+DIE_AREA = [0.0, 0.0, 161.274, 116.385]
+CORE_AREA = [2.16, 2.16, 159.084, 114.21]
 ASPECT = 1.4
 PIN_CHANNEL_UM = 10.0
 SOUTH_ORDER = ["map_", "frame_pulse", "clk", "rst_n", "rpt_", "scan_", "ring_"]
@@ -69,16 +71,14 @@ def edges(box):
 
 def settings_checks(settings):
     problems = []
-    if float(settings.get("CORE_UTILIZATION", 0)) != UTILIZATION * 100:
-        problems.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, the plan has {UTILIZATION * 100:g}")
-    ratio = float(settings.get("CORE_ASPECT_RATIO", 0))
-    if abs(ratio * ASPECT - 1) > 0.02:
-        problems.append(f"CORE_ASPECT_RATIO is {ratio} (height over width), the plan has 1/{ASPECT}")
+    for name, frozen in (("DIE_AREA", DIE_AREA), ("CORE_AREA", CORE_AREA)):
+        if [float(value) for value in settings.get(name, "").split()] != frozen:
+            problems.append(f"{name} is '{settings.get(name)}', the frozen outline has {frozen}")
     if settings.get("MAX_ROUTING_LAYER") != "M7":
         problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, signals end on M7")
     if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
         problems.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
-    check("flow settings: utilization, aspect ratio, routing layers", problems)
+    check("flow settings: frozen outline, routing layers", problems)
 
 
 def outline_checks(block, synthesized):

@@ -38,9 +38,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_SLOW_LIB) $(ADDITIONAL_LIB
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_FAST_LIB) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.714
-export CORE_MARGIN = 2.16
+# the outline frozen with the RTL: 54% starting utilization at 1.4:1, with a
+# 2.16 um margin, as CORE_UTILIZATION 54 and CORE_ASPECT_RATIO 0.714 gave it
+export DIE_AREA = 0 0 161.274 116.385
+export CORE_AREA = 2.16 2.16 159.084 114.21
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl

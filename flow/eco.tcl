@@ -7,6 +7,7 @@ read_sdc $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
 
 # parasitics of the routed layout, read once for each corner, because a
 # single read leaves the fast corner on the slow corner's annotation
@@ -26,21 +27,35 @@ report_tns -digits 1
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the routed parasitics: setup by sizing and Vt swap, hold by
-# buffers, with incremental global routing open so that the changed nets get
-# guides. The router's callbacks crash on a changed net (signal 11 in
-# addDirtyNet) unless the session is open.
+# The resizer rebuilds a changed net from its global route, and the global
+# router keeps no route for a net that is already wired (RSZ-0074), while
+# repair without a router session crashes in its netlist callback. So the
+# signal wires go, every net gets a global route again, and the extracted
+# parasitics stay on the nets that the repair leaves alone.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 global_route -start_incremental
-repair_timing_helper -skip_buffering -skip_gate_cloning
+
+# Setup by sizing, Vt swap and buffering, hold by buffers. Removing a buffer
+# merges two nets, which the incremental router does not follow (GRT-0013).
+repair_timing_helper -skip_gate_cloning -skip_buffer_removal
 
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -51,32 +66,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# nets on a new, resized or moved cell lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set_propagated_clock [all_clocks]
+puts "after the repair, routed parasitics on unchanged nets"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \

@@ -110,9 +110,35 @@ proc drive_port {block name net} {
   } else {
     set idle $port_net
     $bterm disconnect
-    $bterm connect $net
+    set buffer [port_buffer $block $name]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block "${name}_buffered"]
+    [$buffer findITerm Y] connect $output
+    $bterm connect $output
   }
   return $idle
+}
+
+# a port tied low in the RTL has no buffer of its own, so the chain's last
+# flop would drive the pin directly; it gets the kind that buffers the others
+proc port_buffer {block name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [master_of $driver]]} {
+      set master [[$driver getInst] getMaster]
+      break
+    }
+  }
+  set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $name]_port_buffer"]
+  set box [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc remove_idle_tie {net} {

@@ -1,13 +1,13 @@
-include = "signoff/bcdr.limits.toml"
+include = ["signoff/bcdr.limits.toml", "signoff/bcdr.power.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
 variant = "base"
-layout = "base"
+layout = "eco"
 flow = "build/flow"
 
-# the layout is the routed base until the ECO variant runs through (-D layout=eco)
+# the signed-off layout is the ECO variant's final database
 [files]
 synth = "$flow/results/asap7/bcdr/$variant/1_2_yosys.v"
 odb = "$flow/results/asap7/bcdr/$layout/6_final.odb"
@@ -24,41 +24,36 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-# The block is fed on its M7 straps (VDD and VSS alternate every 5.4 um, each
-# net at a 10.8 um pitch) where the chip's horizontal M8 straps would cross
-# them. The chip grid is taken as one VDD and one VSS M8 strap every 21.6 um,
-# 10.8 um apart, so each M7 strap gets five feed points.
-[power]
-sources.VDD = [
-  ["M7", 10.26, 12.96], ["M7", 10.26, 34.56], ["M7", 10.26, 56.16], ["M7", 10.26, 77.76], ["M7", 10.26, 99.36],
-  ["M7", 21.06, 12.96], ["M7", 21.06, 34.56], ["M7", 21.06, 56.16], ["M7", 21.06, 77.76], ["M7", 21.06, 99.36],
-  ["M7", 31.86, 12.96], ["M7", 31.86, 34.56], ["M7", 31.86, 56.16], ["M7", 31.86, 77.76], ["M7", 31.86, 99.36],
-  ["M7", 42.66, 12.96], ["M7", 42.66, 34.56], ["M7", 42.66, 56.16], ["M7", 42.66, 77.76], ["M7", 42.66, 99.36],
-  ["M7", 53.46, 12.96], ["M7", 53.46, 34.56], ["M7", 53.46, 56.16], ["M7", 53.46, 77.76], ["M7", 53.46, 99.36],
-  ["M7", 64.26, 12.96], ["M7", 64.26, 34.56], ["M7", 64.26, 56.16], ["M7", 64.26, 77.76], ["M7", 64.26, 99.36],
-  ["M7", 75.06, 12.96], ["M7", 75.06, 34.56], ["M7", 75.06, 56.16], ["M7", 75.06, 77.76], ["M7", 75.06, 99.36],
-  ["M7", 85.86, 12.96], ["M7", 85.86, 34.56], ["M7", 85.86, 56.16], ["M7", 85.86, 77.76], ["M7", 85.86, 99.36],
-  ["M7", 96.66, 12.96], ["M7", 96.66, 34.56], ["M7", 96.66, 56.16], ["M7", 96.66, 77.76], ["M7", 96.66, 99.36],
-  ["M7", 107.46, 12.96], ["M7", 107.46, 34.56], ["M7", 107.46, 56.16], ["M7", 107.46, 77.76], ["M7", 107.46, 99.36],
-  ["M7", 118.26, 12.96], ["M7", 118.26, 34.56], ["M7", 118.26, 56.16], ["M7", 118.26, 77.76], ["M7", 118.26, 99.36],
-  ["M7", 129.06, 12.96], ["M7", 129.06, 34.56], ["M7", 129.06, 56.16], ["M7", 129.06, 77.76], ["M7", 129.06, 99.36],
-  ["M7", 139.86, 12.96], ["M7", 139.86, 34.56], ["M7", 139.86, 56.16], ["M7", 139.86, 77.76], ["M7", 139.86, 99.36],
-  ["M7", 150.66, 12.96], ["M7", 150.66, 34.56], ["M7", 150.66, 56.16], ["M7", 150.66, 77.76], ["M7", 150.66, 99.36],
-]
-sources.VSS = [
-  ["M7", 4.86, 23.76], ["M7", 4.86, 45.36], ["M7", 4.86, 66.96], ["M7", 4.86, 88.56], ["M7", 4.86, 110.16],
-  ["M7", 15.66, 23.76], ["M7", 15.66, 45.36], ["M7", 15.66, 66.96], ["M7", 15.66, 88.56], ["M7", 15.66, 110.16],
-  ["M7", 26.46, 23.76], ["M7", 26.46, 45.36], ["M7", 26.46, 66.96], ["M7", 26.46, 88.56], ["M7", 26.46, 110.16],
-  ["M7", 37.26, 23.76], ["M7", 37.26, 45.36], ["M7", 37.26, 66.96], ["M7", 37.26, 88.56], ["M7", 37.26, 110.16],
-  ["M7", 48.06, 23.76], ["M7", 48.06, 45.36], ["M7", 48.06, 66.96], ["M7", 48.06, 88.56], ["M7", 48.06, 110.16],
-  ["M7", 58.86, 23.76], ["M7", 58.86, 45.36], ["M7", 58.86, 66.96], ["M7", 58.86, 88.56], ["M7", 58.86, 110.16],
-  ["M7", 69.66, 23.76], ["M7", 69.66, 45.36], ["M7", 69.66, 66.96], ["M7", 69.66, 88.56], ["M7", 69.66, 110.16],
-  ["M7", 80.46, 23.76], ["M7", 80.46, 45.36], ["M7", 80.46, 66.96], ["M7", 80.46, 88.56], ["M7", 80.46, 110.16],
-  ["M7", 91.26, 23.76], ["M7", 91.26, 45.36], ["M7", 91.26, 66.96], ["M7", 91.26, 88.56], ["M7", 91.26, 110.16],
-  ["M7", 102.06, 23.76], ["M7", 102.06, 45.36], ["M7", 102.06, 66.96], ["M7", 102.06, 88.56], ["M7", 102.06, 110.16],
-  ["M7", 112.86, 23.76], ["M7", 112.86, 45.36], ["M7", 112.86, 66.96], ["M7", 112.86, 88.56], ["M7", 112.86, 110.16],
-  ["M7", 123.66, 23.76], ["M7", 123.66, 45.36], ["M7", 123.66, 66.96], ["M7", 123.66, 88.56], ["M7", 123.66, 110.16],
-  ["M7", 134.46, 23.76], ["M7", 134.46, 45.36], ["M7", 134.46, 66.96], ["M7", 134.46, 88.56], ["M7", 134.46, 110.16],
-  ["M7", 145.26, 23.76], ["M7", 145.26, 45.36], ["M7", 145.26, 66.96], ["M7", 145.26, 88.56], ["M7", 145.26, 110.16],
-  ["M7", 156.06, 23.76], ["M7", 156.06, 45.36], ["M7", 156.06, 66.96], ["M7", 156.06, 88.56], ["M7", 156.06, 110.16],
-]
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_register_file.acknowledge_toggle"]
+reason = "Each toggle passes through a two-stage sync_2ff in the receiving domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage_n", "u_ring_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "Each domain's registered reset passes through a two-stage sync_2ff in the other domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "The request fields are held until the acknowledge and loaded under the synchronized request toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.response_data", "u_register_file.response_error"]
+reason = "The response is held from the acknowledge toggle on and sampled under the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Each reset pin is asserted asynchronously and feeds only its own reset_sync."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and chained after global placement."

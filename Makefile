@@ -115,12 +115,13 @@ $(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/route.stamp $(FLOW_WORK)/eco.inputs
 # give, and a failure of any fails the target.
 SIGNOFF_OUT = $(CURDIR)/build/signoff/full
 FINAL_RESULTS = $(ECO_RESULTS)
+SIGNOFF_ARGS =
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	@status=0; \
-	signoff run signoff/bcdr.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/bcdr.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) measure MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route eco final signoff ci-place check-floorplan clean-flow picture power-sources ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff ci-place check-floorplan clean-flow picture picture-final power-sources ci FORCE
 
 # implementation flow through global placement
 
@@ -151,10 +151,16 @@ power-sources: $(FLOW_WORK)/place.stamp
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# placement picture for the run records
+# placement and final layout pictures for the run records
 picture: $(FLOW_WORK)/place.stamp
-	openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
+	PICTURE_DB=$(PLACED_ODB) PICTURE_DEF=$(FLOW_WORK)/placed.def \
+	  openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed.png
+
+picture-final: $(FLOW_WORK)/eco.stamp
+	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/final.def \
+	  openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/final.def $(FLOW_WORK)/final.png
 
 # everything that a landing runs
 -include tests/tests.mk

@@ -45,15 +45,106 @@ proc mean_register_arrival {} {
   return [expr {$total / $count}]
 }
 
-# SRAM clocks about 40 ps ahead of the register mean, which serves the
-# macros' 50 ps input hold and leaves the read path its time. Each SRAM gets a
+proc clock_buffer {block master name x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc split_far_sinks {block master limit group} {
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set kind [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || !([string match SDF* $kind] || [string match DFF* $kind])} {
+        continue
+      }
+      lassign [pin_xy $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    set clusters {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex [lindex $clusters $index] 0] seed seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group} {
+          lset clusters $index [concat [lindex $clusters $index] [list $sink]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $sink]
+      }
+    }
+    foreach cluster $clusters {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set name "[$net getName]_far$added"
+      set buffer [clock_buffer $block $master $name [expr {$sum_x / [llength $cluster]}] \
+        [expr {$sum_y / [llength $cluster]}]]
+      [$buffer findITerm A] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      incr added
+    }
+  }
+  return $added
+}
+
+set block [ord::get_db_block]
+
+# Leaf nets of the gated lane trees reach from the lane to the symbol
+# registers at the east edge, up to 110 um, and their far pins saw 85 ps of
+# slew at TT after routing (run r06). Sinks more than 40 um from their tree
+# buffer are grouped by place, and each group of flops gets a buffer of its
+# own at its centre, fed from the same net.
+set far_buffers [split_far_sinks $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] \
+  [ord::microns_to_dbu 40] [ord::microns_to_dbu 20]]
+puts "clock buffers for far sinks: $far_buffers"
+estimate_parasitics -placement
+
+# SRAM clocks about 40 ps ahead of the register mean after routing, which
+# serves the macros' 50 ps input hold and leaves the read path its time. The
+# placement estimate read 17 to 26 ps more lead than the routed layout did
+# (run r06), so the pick aims at 60 ps here. Each SRAM gets a
 # buffer at its clock pin, fed from the ungated tree net that brings its pin
 # nearest that target. The pick is corrected by the measured arrival, since
 # the wire to the buffer adds a delay that the driver's arrival leaves out.
 # Where the tree's levels lie too far apart, a second buffer adds a stage.
-set block [ord::get_db_block]
+set lead 60.0
 set mean [mean_register_arrival]
-set target [expr {$mean - 40.0}]
+set target [expr {$mean - $lead}]
 set reach [ord::microns_to_dbu 80]
 
 set candidates {}
@@ -90,17 +181,6 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
-proc clock_buffer {block master name x y} {
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
 
 # the SRAM's arrival with its buffers fed from source, closer picks first
 proc hang_sram {name chain candidates x y reach target} {

@@ -1,2 +1,2 @@
-read_db build/flow/results/asap7/bcdr/base/3_3_place_gp.odb
-write_def build/flow/placed.def
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)

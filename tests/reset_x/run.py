@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--rtl", help="folder that replaces rtl/ for every design file")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "reset_x"))
     arguments = parser.parse_args()
+    arguments.build = os.path.abspath(arguments.build)
 
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)

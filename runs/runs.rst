@@ -19,4 +19,5 @@ r04 5dc9634 (TAPS 4)             global placement  -113.8  -6.24     n/a    n/a 
 r05 5dc9634, ABC_AREA 1          global placement  +4.8    0         n/a    n/a      n/a   9,917       r05_abc_area
 r06 76952cd (frozen RTL)         GDS, sign-off     +0.8    0         +3.9   0        0     10,308    r06_first_signoff
 r07 8f1ce81, clean checkout      GDS, sign-off     +0.8    0         +3.9   0        0     10,308    r07_release
+r08 de565ed, clean checkout      GDS, sign-off     +0.4    0         +5.8   0        0     10,306    r08_release
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -7,41 +7,48 @@ symbols per cycle to the equalizer. Each ONU's loop state is kept in SRAM betwee
 from where that ONU ended, or from its ranging baseline. The block is one flat ASAP7 macro, top module `bcdr`,
 clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, full scan and clock gating.
 
-<img src="runs/img/r05_place_small.png" alt="bcdr after global placement, run r05" width="420">
+<img src="runs/img/r08_final_small.png" alt="bcdr routed, run r08" width="420">
 
-Global placement of run r05: the four SRAMs in the south band, the interpolator lanes above them.
+The routed block of run r08: the four SRAMs in the south band under their M5 to M7 straps, the logic above them.
 
-**Status: not signed off.** The current RTL meets the clock at global placement (+4.8 ps at SS, run r05).
-A first routed GDS of an earlier RTL (run r03) routed without violations and passed the layout, deck and IR-drop
-checks of `signoff`, but missed setup by 117.4 ps and hold by 6.5 ps, and the ECO stage does not run yet. The
-current RTL has not been taken past global placement. signoff/pending lists every open check. The RTL is not
-frozen.
+**Status: not signed off.** `make signoff` from a clean checkout (run r08) builds the routed GDS and
+runs the whole sign-off in both modes: setup and hold are met at every corner (+0.4 ps setup at SS, +5.8 ps hold
+at FF), equivalence with the synthesized netlist and the RTL is proved, and the layout, deck, IR-drop and crossing
+checks pass. It fails on the port skew of three east-edge symbol registers (63.5 ps against 47.05 ps), and the
+project's own clock report misses the SRAM clock lead of the grant-queue SRAMs (23.4 ps against 30 to 50 ps).
+signoff/pending lists every open item. The RTL and the outline are frozen (doc/specification.rst, RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | +4.8 ps at global placement; -117.4 ps routed (earlier RTL) | r05, r03 |
-| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +157.1 / +512.0 ps, preload +509.4 / +697.4 ps (placement, ideal clocks) | r05 |
-| Ring clock | 10 ns, asynchronous | crossings within the 941 ps bound | r01 |
-| Uncertainty | setup 28 ps, hold 8 ps | in the SDC; the early sign-off sdc check passes | r05 |
-| Hold at FF | >= 0 | -6.5 ps routed, 15 endpoints (earlier RTL) | r03 |
-| Size | about 50,000 cells | 52,342 logic cells at TAPS 4 | r05 |
-| Outline | about 1.4:1, 54% start | 156.92 x 112.05 um core (1.40:1), 54.3% | r01 |
-| Utilization at placement | | 56.4% | r05 |
-| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met at placement | r05 |
-| Layers | M1 to M7 | routed on M2 to M7, nothing on M8 or M9 | r03 |
-| SLVT share | <= 25% of cells | 0.03% at placement, 6.4% after clock-tree repair (earlier RTL) | r05, r03 |
-| Static IR drop | <= 2.5% per rail, 3 mW per SRAM | VDD 1.41%, VSS 1.26% (earlier RTL) | r03 |
-| SRAM clock | about 40 ps ahead of the register mean | 38 to 49 ps ahead after routing | r03 |
+| Core clock, SS | 941 ps, setup slack >= 0 | +0.4 ps (func), +718.6 ps (shift) | r08 |
+| Hold, FF | >= 0 | +5.8 ps (func and shift) | r08 |
+| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +291.1 / +578.6 ps, hold +69.4 / +31.0 ps, preload +589.1 / +739.0 ps | r08 |
+| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r08 |
+| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r08 |
+| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r08 |
+| Port skew | limit of the sign-off clocks check (47.05 ps) | 63.5 ps on 3 of 361 port registers: **missed** | r08 |
+| Clock slew | 60 ps | 43.9 ps | r08 |
+| Size | about 50,000 cells | 52,485 logic cells, 58,011 placed cells | r08 |
+| Outline | about 1.4:1, 54% start | die 161.274 x 116.385 um, core 156.924 x 112.05 um (1.40:1), 54.1% | r06 |
+| Utilization | at most 65% (own limit) | 59.0% | r08 |
+| Layers | M1 to M7 | routed on M2 to M7, 61 um on M7, nothing on M8 or M9 | r08 |
+| SLVT share | <= 25% of cells | 0.43% | r08 |
+| Static IR drop | <= 2.5% per rail | 1.29% (9.0 mV) | r08 |
+| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | state SRAMs 47.2 ps, grant-queue SRAMs 23.4 ps: **missed** | r08 |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r08 |
+| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r08 |
+| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r08 |
 | Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | bench |
 | Hand-over | <= 4 cycles | 4 | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bench |
-| Coverage | 90% lines and branches | 97.75% lines, 94.59% branches | bench |
-| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain (placed netlist of r01) | r05, r01 |
+| Coverage | 90% lines and branches | 97.84% lines, 94.77% branches | bench |
+| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs | r08 |
 
-Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench` at the commit that last changed
-rtl/ or tests/cases/. Layout figures come from the run records in runs/.
+Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit
+that last changed rtl/ or tests/cases/. Layout figures come from the run records in runs/, signed-off figures from
+the whole `signoff run` of the run named.
 
 ## Layout of the repository
 
@@ -68,8 +75,9 @@ Icarus Verilog, KLayout (for the layout picture) and Python 3 with NumPy.
     bash .ci/run
 
 runs `make ci`: the case files are regenerated and compared, `signoff run signoff/bcdr.toml --only
-lock,design,bench,mutants`, the four-state reset simulation, and the flow through global placement with its constraint, floorplan and scan checks
-and `signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its
+constraint, floorplan and scan checks and `signoff run --early` on the placed database, and
+`make measure-selftest`, in which each of the project's own layout scripts must fail on a bad input.
 
 ## Build
 
@@ -78,9 +86,14 @@ and `signoff run --early` on the placed database.
 | `make cases` | regenerate tests/cases from the model |
 | `make synth`, `make floorplan`, `make place` | the flow through global placement into build/flow |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
-| `make picture` | placement picture |
-| `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
-| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml` |
-| `make loop-slack`, `make vt-mix`, `make clock-report`, `make scan-shift`, `make reset-sim` | the project's own measurements |
+| `make cts`, `make route` | clock tree with the SRAM clock plan and repair, global and detailed routing |
+| `make final` (`make eco`) | the ECO stage on the routed database, fill, final report and GDS, in the flow variant eco |
+| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml` and `make measure` |
+| `make measure` | loop slack at SS and FF, Vt mix, utilization, insertion delay, port-register and SRAM clock figures, scan shift on the final netlist, reset simulation |
+| `make measure-selftest` | each own script on a bad input |
+| `make picture`, `make picture-final` | placement and routed-layout pictures |
+| `make power-sources` | the IR-drop feed points (signoff/bcdr.power.toml) from the power grid |
 
-build/ holds every generated file and is never committed.
+build/ holds every generated file and is never committed. `make signoff SIGNOFF_ARGS=--record` also writes
+runs/signoff.csv, the figures that the record check compares later runs with. The SDC sets no clock-path
+transition limit, so no own clock-slew script is needed; the sign-off command's clock slew limit applies.

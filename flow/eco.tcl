@@ -25,6 +25,38 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 set block [ord::get_db_block]
+
+# A far-sink clock buffer whose flops arrive more than 35 ps after the clk
+# register mean on the routed parasitics moves one tree level up, because the
+# port skew of the east-edge symbol registers behind such a buffer was 63.5 ps
+# (run r08). The repair below then mends the hold paths that this shortens.
+set arrivals [dict create]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {![string match */clk $name]} {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set moves {}
+
+foreach buffer [$block getInsts] {
+  if {![string match *_far* [$buffer getName]]} {
+    continue
+  }
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set key "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
+    if {[$iterm isInputSignal] && [dict exists $arrivals $key]} {
+      set latest [expr {max($latest, [dict get $arrivals $key])}]
+    }
+  }
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$latest - $mean > 35.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend moves [list $buffer [[[$driver getInst] findITerm A] getNet] [expr {$latest - $mean}]]
+  }
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -46,6 +78,15 @@ foreach net [$block getNets] {
 }
 global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 global_route -start_incremental
+
+foreach move $moves {
+  lassign $move buffer parent late
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $parent
+  puts [format "%s: flops %.1f ps after the mean, fed from %s now" [$buffer getName] $late [$parent getName]]
+}
+puts "far-sink buffers moved up: [llength $moves]"
 
 # Setup by sizing, Vt swap and buffering, hold by buffers. Removing a buffer
 # merges two nets, which the incremental router does not follow (GRT-0013).

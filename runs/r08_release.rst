@@ -7,7 +7,7 @@ than 40 um from their leaf buffer get a BUFx4f of their own at the centre of eac
 SRAM clock pick aims 55 ps ahead of the register mean on the placement estimate. The run took about 100 minutes
 end to end; runs/signoff.csv holds its figures. A clone of commit 9d0fd67 with the same flow was stopped in
 its first detailed route, because de565ed only adds the measurement fixes of cd32b64 (reset simulation in a
-relative build folder, ``make -k measure``), so the layout is the same.
+relative build folder, ``make -k measure``), so its layout would have been the same.
 
 Stages
 ------

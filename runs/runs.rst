@@ -20,4 +20,5 @@ r05 5dc9634, ABC_AREA 1          global placement  +4.8    0         n/a    n/a 
 r06 76952cd (frozen RTL)         GDS, sign-off     +0.8    0         +3.9   0        0     10,308    r06_first_signoff
 r07 8f1ce81, clean checkout      GDS, sign-off     +0.8    0         +3.9   0        0     10,308    r07_release
 r08 de565ed, clean checkout      GDS, sign-off     +0.4    0         +5.8   0        0     10,306    r08_release
+r09 ECO of r08 moves far sinks   ECO, sign-off     -1.2    -0.004    -8.5   0        0     10,308    r09_eco_clock_skew
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -11,32 +11,34 @@ clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, ful
 
 The routed block of run r08: the four SRAMs in the south band under their M5 to M7 straps, the logic above them.
 
-**Status: not signed off.** `make signoff` from a clean checkout (run r08) builds the routed GDS and
-runs the whole sign-off in both modes: setup and hold are met at every corner (+0.4 ps setup at SS, +5.8 ps hold
-at FF), equivalence with the synthesized netlist and the RTL is proved, and the layout, deck, IR-drop and crossing
-checks pass. It fails on the port skew of three east-edge symbol registers (63.5 ps against 47.05 ps), and the
-project's own clock report misses the SRAM clock lead of the grant-queue SRAMs (23.4 ps against 30 to 50 ps).
+**Status: not signed off.** `make signoff` from a clean checkout (run r08) builds the routed GDS and runs the
+whole sign-off in both modes: equivalence with the synthesized netlist and the RTL is proved, and the layout,
+deck, IR-drop and crossing checks pass. In r08 setup and hold were met (+0.4 ps at SS, +5.8 ps at FF) and the
+port skew of three east-edge symbol registers was missed (63.5 ps against 47.05 ps). The ECO stage of the
+current flow moves their clock buffer up the tree (run r09): the clock checks then pass, and 1.2 ps of setup on
+six loop-filter endpoints and 8.5 ps of hold on one scan input are missed. The project's own clock report misses
+the SRAM clock lead of the grant-queue SRAMs (23.3 ps against 30 to 50 ps).
 signoff/pending lists every open item. The RTL and the outline are frozen (doc/specification.rst, RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | +0.4 ps (func), +718.6 ps (shift) | r08 |
-| Hold, FF | >= 0 | +5.8 ps (func and shift) | r08 |
+| Core clock, SS | 941 ps, setup slack >= 0 | -1.2 ps on 6 endpoints (func), +717.0 ps (shift); +0.4 ps before the ECO's clock move | r09, r08 |
+| Hold, FF | >= 0 | -8.5 ps on one scan input; +5.8 ps before the ECO's clock move | r09, r08 |
 | Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +291.1 / +578.6 ps, hold +69.4 / +31.0 ps, preload +589.1 / +739.0 ps | r08 |
 | Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r08 |
 | Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r08 |
 | Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r08 |
-| Port skew | limit of the sign-off clocks check (47.05 ps) | 63.5 ps on 3 of 361 port registers: **missed** | r08 |
-| Clock slew | 60 ps | 43.9 ps | r08 |
+| Port skew | limit of the sign-off clocks check (47.05 ps) | 39.0 ps; 63.5 ps before the ECO's clock move | r09, r08 |
+| Clock slew | 60 ps | 35.4 ps | r09 |
 | Size | about 50,000 cells | 52,485 logic cells, 58,011 placed cells | r08 |
 | Outline | about 1.4:1, 54% start | die 161.274 x 116.385 um, core 156.924 x 112.05 um (1.40:1), 54.1% | r06 |
 | Utilization | at most 65% (own limit) | 59.0% | r08 |
 | Layers | M1 to M7 | routed on M2 to M7, 61 um on M7, nothing on M8 or M9 | r08 |
 | SLVT share | <= 25% of cells | 0.43% | r08 |
 | Static IR drop | <= 2.5% per rail | 1.29% (9.0 mV) | r08 |
-| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | state SRAMs 47.2 ps, grant-queue SRAMs 23.4 ps: **missed** | r08 |
+| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | state SRAMs 47.2 ps, grant-queue SRAMs 23.3 ps: **missed** | r09 |
 | DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r08 |
 | Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r08 |
 | Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r08 |

@@ -77,10 +77,12 @@ ORFS_ECO = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = flow/eco.tcl constraints/func.sdc
+ECO_CLOCK_INPUTS = flow/eco.tcl constraints/func.sdc
+ECO_INPUTS = flow/eco_timing.tcl constraints/func.sdc
 
 $(FLOW_WORK)/cts.inputs: INPUTS = $(CTS_INPUTS)
 $(FLOW_WORK)/route.inputs: INPUTS = $(ROUTE_INPUTS)
+$(FLOW_WORK)/eco_clock.inputs: INPUTS = $(ECO_CLOCK_INPUTS)
 $(FLOW_WORK)/eco.inputs: INPUTS = $(ECO_INPUTS)
 
 cts: $(FLOW_WORK)/cts.stamp
@@ -99,11 +101,20 @@ $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp $(FLOW_WORK)/route.inputs
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt do-5_2_route
 	touch $@
 
-# openroad's output goes through tee, so the written database is the test
-$(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/route.stamp $(FLOW_WORK)/eco.inputs
+# Two rounds, each on the extracted parasitics of the routing before it:
+# clock buffers first, then the last setup and hold misses. openroad's
+# output goes through tee, so the written database is the test.
+$(FLOW_WORK)/eco_clock.stamp: $(FLOW_WORK)/route.stamp $(FLOW_WORK)/eco_clock.inputs
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/bcdr/eco
 	$(ORFS_ECO) ROUTED_ODB=$(FLOW_RESULTS)/5_2_route.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco run
+	test -f $(ECO_RESULTS)/5_2_eco_clock.odb
+	touch $@
+
+$(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/eco_clock.stamp $(FLOW_WORK)/eco.inputs
+	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) ROUTED_ODB=$(ECO_RESULTS)/5_2_eco_clock.odb RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_timing run
 	test -f $(ECO_RESULTS)/5_2_route.odb
 	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

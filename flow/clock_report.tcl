@@ -68,8 +68,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     puts "clock report $corner: FAIL, $database holds no routed wire to extract"
     exit 1
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source [file join [file dirname [info script]] read_extracted.tcl]
+  set missing [read_extracted_parasitics]
+  if {$missing > 0} {
+    puts "clock report $corner: FAIL, $missing drivers without extracted parasitics"
+    exit 1
+  }
   set parasitics "extracted"
 }
 

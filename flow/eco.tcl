@@ -57,6 +57,34 @@ foreach buffer [$block getInsts] {
   }
 }
 
+# An SRAM whose clock leads the register mean by less than 30 or more than
+# 50 ps on the routed parasitics has the head of its clock buffers moved one
+# tree level up, when the driver's delay brings it nearer 40 ps. The routed
+# wire to the grant-queue SRAMs took 21 ps of the lead that the placement
+# estimate gave (run r09: 23.3 ps).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  set lead [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
+  set head [$block findInst ${name}_clock_stage]
+  if {$head eq "NULL"} {
+    set head [$block findInst ${name}_clock_buffer]
+  }
+  set driver [[[$head findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set driver_name [[$driver getInst] getName]
+  set gain [expr {[get_property [get_pins $driver_name/Y] arrival_max_rise]
+                  - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
+  puts [format "%s/clk: %.1f ps ahead of the mean, %.1f ps more one level up" $name $lead $gain]
+  if {($lead < 30.0 || $lead > 50.0) && abs($lead + $gain - 40.0) < abs($lead - 40.0)} {
+    lappend moves [list $head [[[$driver getInst] findITerm A] getNet] [expr {-$lead}]]
+  }
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -84,9 +112,9 @@ foreach move $moves {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $parent
-  puts [format "%s: flops %.1f ps after the mean, fed from %s now" [$buffer getName] $late [$parent getName]]
+  puts [format "%s: sinks %.1f ps after the mean, fed from %s now" [$buffer getName] $late [$parent getName]]
 }
-puts "far-sink buffers moved up: [llength $moves]"
+puts "clock buffers moved up: [llength $moves]"
 
 # Setup by sizing, Vt swap and buffering, hold by buffers. Removing a buffer
 # merges two nets, which the incremental router does not follow (GRT-0013).
@@ -122,5 +150,4 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_clock.odb

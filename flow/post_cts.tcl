@@ -136,13 +136,13 @@ estimate_parasitics -placement
 
 # SRAM clocks about 40 ps ahead of the register mean after routing, which
 # serves the macros' 50 ps input hold and leaves the read path its time. The
-# placement estimate read 7 to 22 ps more lead than the routed layout did at
-# SS (run r06), so the pick aims at 55 ps here. Each SRAM gets a
+# placement estimate read 0 to 3 ps more lead than the routed layout of run
+# r09 did at SS, so the pick aims at 40 ps here. Each SRAM gets a
 # buffer at its clock pin, fed from the ungated tree net that brings its pin
 # nearest that target. The pick is corrected by the measured arrival, since
 # the wire to the buffer adds a delay that the driver's arrival leaves out.
 # Where the tree's levels lie too far apart, a second buffer adds a stage.
-set lead 55.0
+set lead 40.0
 set mean [mean_register_arrival]
 set target [expr {$mean - $lead}]
 set reach [ord::microns_to_dbu 80]

@@ -1,0 +1,160 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ROUTED_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# parasitics of the routed layout, read once for each corner
+set spef $::env(RESULTS_DIR)/5_2_eco_timing_start.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Sign-off times the functional mode with scan_en held at 0 and the shift
+# mode apart, so this round reads the functional constraints as they stand,
+# unlike the repair of the flow, which leaves scan_en free. The margins cover
+# the nets whose wires the edits below change, which lose their extracted
+# parasitics until the next extraction.
+set setup_margin 3.0
+set hold_margin 5.0
+set block [ord::get_db_block]
+
+proc report_round {title} {
+  puts $title
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+report_round "before the timing round"
+
+proc path_stages {path_end} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && [string match */* [get_full_name $pin]]} {
+      lappend stages [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+# Setup: the slowest LVT gate on the worst path moves to the SLVT cell of the
+# same function. The flavours share one layout, so the wires stay as routed.
+set swapped 0
+for {set step 0} {$step < 200} {incr step} {
+  set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $setup_margin]
+  if {![llength $ends]} {
+    break
+  }
+  set path_end [lindex $ends 0]
+  set best ""
+  set best_delay 0.0
+  foreach stage [path_stages $path_end] {
+    lassign $stage inst delay
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|BUF.*f_)} $master]
+        || [string match clk* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    if {$delay > $best_delay} {
+      set best $inst
+      set best_delay $delay
+    }
+  }
+  if {$best eq ""} {
+    puts "setup: no LVT gate left on the path to [get_full_name [get_property $path_end endpoint]]"
+    break
+  }
+  set old [[$best getMaster] getName]
+  set new [string map {_ASAP7_75t_L _ASAP7_75t_SL} $old]
+  puts [format "setup %.1f ps at %s: %s %s to %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]] [$best getName] $old $new]
+  $best swapMaster [[ord::get_db] findMaster $new]
+  incr swapped
+}
+puts "gates moved to SLVT: $swapped"
+
+# the incremental router follows the new buffers from here
+global_route -start_incremental
+
+# Hold: a buffer at the capturing pin, placed on that pin, one more while the
+# endpoint still misses, as long as its setup keeps the margin.
+set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set changed_nets {}
+set added {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+for {set step 0} {$step < 100} {incr step} {
+  set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -slack_max $hold_margin]
+  if {![llength $ends]} {
+    break
+  }
+  set path_end [lindex $ends 0]
+  set slack [get_property $path_end slack]
+  set endpoint [get_property $path_end endpoint]
+  set name [get_full_name $endpoint]
+  set setup [get_property $endpoint slack_max]
+  if {$setup < $setup_margin + 15.0} {
+    puts [format "hold %.1f ps at %s left: setup %.1f ps" $slack $name $setup]
+    break
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+  set iterm [$inst findITerm [get_property $endpoint lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  lappend changed_nets [$net getName]
+  set index [llength $added]
+  insert_buffer -buffer_cell $buffer_cell -load_pins [list $endpoint] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  lappend added eco_hold_$index
+  puts [format "hold %.1f ps at %s: eco_hold_%d" $slack $name $index]
+}
+puts "hold buffers added: [llength $added]"
+report_round "after the timing round, before routing"
+
+# only the new buffers move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach net_name [lsort -unique $changed_nets] {
+  set wire [[$block findNet $net_name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+
+if {[llength $added]} {
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco_timing.log \
+    -or_seed $::env(OR_SEED) \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -134,6 +134,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/bcdr.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k measure MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
+	$(MAKE) measure-selftest-routed MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
 	exit $$status
 
 # the flow's own settings, for the checks below

@@ -6,24 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # parasitics of the routed layout, read once for each corner
-set spef $::env(RESULTS_DIR)/5_2_eco_timing_start.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+proc read_routed_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-
-# Sign-off times the functional mode with scan_en held at 0 and the shift
-# mode apart, so this round reads the functional constraints as they stand,
-# unlike the repair of the flow, which leaves scan_en free. The margins cover
-# the nets whose wires the edits below change, which lose their extracted
-# parasitics until the next extraction.
-set setup_margin 3.0
-set hold_margin 5.0
-set block [ord::get_db_block]
 
 proc report_round {title} {
   puts $title
@@ -31,7 +24,6 @@ proc report_round {title} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
-report_round "before the timing round"
 
 proc path_stages {path_end} {
   set stages {}
@@ -49,48 +41,57 @@ proc path_stages {path_end} {
 
 # Setup: the slowest LVT gate on the worst path moves to the SLVT cell of the
 # same function. The flavours share one layout, so the wires stay as routed.
-set swapped 0
-for {set step 0} {$step < 200} {incr step} {
-  set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $setup_margin]
-  if {![llength $ends]} {
-    break
-  }
-  set path_end [lindex $ends 0]
-  set best ""
-  set best_delay 0.0
-  foreach stage [path_stages $path_end] {
-    lassign $stage inst delay
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|BUF.*f_)} $master]
-        || [string match clk* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
-      continue
+proc swap_setup_paths {margin} {
+  set swapped 0
+  for {set step 0} {$step < 200} {incr step} {
+    set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $margin]
+    if {![llength $ends]} {
+      break
     }
-    if {$delay > $best_delay} {
-      set best $inst
-      set best_delay $delay
+    set path_end [lindex $ends 0]
+    set best ""
+    set best_delay 0.0
+    foreach stage [path_stages $path_end] {
+      lassign $stage inst delay
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|BUF.*f_)} $master]
+          || [string match clk* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      if {$delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
     }
+    if {$best eq ""} {
+      puts "setup: no LVT gate left on the path to [get_full_name [get_property $path_end endpoint]]"
+      break
+    }
+    set old [[$best getMaster] getName]
+    set new [string map {_ASAP7_75t_L _ASAP7_75t_SL} $old]
+    puts [format "setup %.1f ps at %s: %s %s to %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]] [$best getName] $old $new]
+    $best swapMaster [[ord::get_db] findMaster $new]
+    incr swapped
   }
-  if {$best eq ""} {
-    puts "setup: no LVT gate left on the path to [get_full_name [get_property $path_end endpoint]]"
-    break
-  }
-  set old [[$best getMaster] getName]
-  set new [string map {_ASAP7_75t_L _ASAP7_75t_SL} $old]
-  puts [format "setup %.1f ps at %s: %s %s to %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end endpoint]] [$best getName] $old $new]
-  $best swapMaster [[ord::get_db] findMaster $new]
-  incr swapped
+  puts "gates moved to SLVT: $swapped"
 }
-puts "gates moved to SLVT: $swapped"
 
-# the incremental router follows the new buffers from here
-global_route -start_incremental
+# Sign-off times the functional mode with scan_en held at 0 and the shift
+# mode apart, so this round reads the functional constraints as they stand,
+# unlike the repair of the flow, which leaves scan_en free. The hold margin
+# covers the change of the wires when the layout is routed again.
+set setup_margin 3.0
+set hold_margin 8.0
+
+read_routed_parasitics $::env(RESULTS_DIR)/5_2_eco_timing_start.spef
+report_round "before the timing round"
+swap_setup_paths $setup_margin
 
 # Hold: a buffer at the capturing pin, placed on that pin, one more while the
 # endpoint still misses, as long as its setup keeps the margin.
 set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
-set changed_nets {}
-set added {}
+set added 0
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -110,51 +111,58 @@ for {set step 0} {$step < 100} {incr step} {
     break
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
-  set iterm [$inst findITerm [get_property $endpoint lib_pin_name]]
-  lassign [$iterm getAvgXY] found x y
-  set net [$iterm getNet]
-  lappend changed_nets [$net getName]
-  set index [llength $added]
+  lassign [[$inst findITerm [get_property $endpoint lib_pin_name]] getAvgXY] found x y
   insert_buffer -buffer_cell $buffer_cell -load_pins [list $endpoint] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  lappend added eco_hold_$index
-  puts [format "hold %.1f ps at %s: eco_hold_%d" $slack $name $index]
+    -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+  incr added
+  puts [format "hold %.1f ps at %s: buffer %d" $slack $name $added]
 }
-puts "hold buffers added: [llength $added]"
-report_round "after the timing round, before routing"
+puts "hold buffers added: $added"
+report_round "after the timing round, nets of the new buffers without wires"
 
-# only the new buffers move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The router does not keep the wires of a routed database that it is given
+# (every net was routed again on top of them, with half a million shorts), so
+# a new buffer means routing the whole layout again, as the clock round does.
+if {$added} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-foreach net_name [lsort -unique $changed_nets] {
-  set wire [[$block findNet $net_name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+  check_placement -verbose
 
-if {[llength $added]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS] \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_timing.log \
     -or_seed $::env(OR_SEED) \
     -droute_end_iter 64 \
     -verbose 1
+
+  # the new wires move setup a few ps either way, and a swap needs no wire
+  read_routed_parasitics $::env(RESULTS_DIR)/5_2_eco_timing_routed.spef
+  report_round "routed again"
+  swap_setup_paths $setup_margin
 }
+report_round "after the timing round"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -1,4 +1,4 @@
-.PHONY: measure measure-selftest loop-slack vt-mix clock-report scan-shift reset-x
+.PHONY: measure measure-selftest measure-selftest-routed loop-slack vt-mix clock-report scan-shift reset-x
 
 # the project's own measurements on the final layout; a variant is measured
 # with MEASURE_RESULTS set to its results folder
@@ -128,3 +128,15 @@ measure-selftest: $(MEASURE_SETTINGS)
 	  $(SELFTEST)/reset_x.out,reset x,^unknown rpt_valid)
 
 	@echo "measure selftest: every measurement fails on its faulty input: PASS"
+
+# On a routed database the loop slack must refuse a net that extraction left
+# without parasitics. This needs the final layout, so it runs in make signoff.
+measure-selftest-routed: $(MEASURE_SETTINGS)
+	@rm -rf $(SELFTEST)/routed
+	@mkdir -p $(SELFTEST)/routed
+	@openroad -no_splash -python tests/cases/measure/wire_removed.py $(MEASURE_DB) $(SELFTEST)/routed/wire_removed.odb
+	@$(call expect_failure,$(SELFTEST_MAKE) loop-slack MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow \
+	  MEASURE_DB=$(SELFTEST)/routed/wire_removed.odb,\
+	  $(SELFTEST)/routed/loop_slack.out,loop slack on a net without wires,^loop slack slow: FAIL. [0-9]+ drivers without extracted parasitics$$)
+	@rm -f $(SELFTEST)/routed/wire_removed.odb
+	@echo "measure selftest on the routed layout: PASS"

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route eco final signoff ci-place check-floorplan clean-flow picture picture-final power-sources ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff handoff ci-place check-floorplan clean-flow picture picture-final power-sources ci FORCE
 
 # implementation flow through global placement
 
@@ -135,7 +135,26 @@ signoff:
 	signoff run signoff/bcdr.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k measure MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
 	$(MAKE) measure-selftest-routed MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# hand-off views of the final layout: GDS, netlist, abstract LEF, SDC, and
+# Liberty and SPEF at SS and FF, each corner in a session of its own
+HANDOFF = build/handoff
+HANDOFF_RESULTS = $(FINAL_RESULTS)
+
+handoff: $(FLOW_WORK)/settings.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/bcdr.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/bcdr.v
+	for corner in slow fast; do \
+	  TIMING_CORNER=$$corner DATABASE=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.tcl) openroad -no_splash -exit -threads $(NUM_CORES) \
+	    flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1; \
+	  tail -n 1 $(HANDOFF)/handoff_$$corner.log | grep -q "^handoff $$corner: PASS$$" || { echo "handoff $$corner: FAIL, see $(HANDOFF)/handoff_$$corner.log"; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
 
 # the flow's own settings, for the checks below
 $(FLOW_WORK)/settings.tcl: $(FLOW_WORK)/synth.inputs

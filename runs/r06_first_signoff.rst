@@ -86,3 +86,7 @@ the 30 to 50 ps window, where the placement estimate had read 44.2 to 45.3 and 3
 
 Changes that followed: sinks more than 40 um from their tree buffer get a buffer of their own after the tree is
 built, and the SRAM pick aims at 55 ps on the estimate (flow/post_cts.tcl).
+
+Correction (run r10): the loop-slack and clock-report figures above were read with no wire parasitics, because
+the scripts extracted the wires but never passed them to the timer. On the layout of r09 the corrected
+figures are in runs/r10_release.rst.

@@ -83,3 +83,7 @@ Own scripts
 Open after this run: the port skew of the three lane-11 symbol registers (the far-sink buffer should feed them
 from a point of the lane tree that arrives earlier, or the three registers should join the east-edge group of
 lane 10's leaf), and a clock tap nearer the port for the grant-queue SRAMs.
+
+Correction (run r10): the loop-slack and clock-report figures above were read with no wire parasitics, because
+the scripts extracted the wires but never passed them to the timer. On the layout of r09 the corrected
+figures are in runs/r10_release.rst.

@@ -45,3 +45,7 @@ lead of the grant-queue SRAMs is still 23.3 ps at SS (state SRAMs 47.2 ps). The 
 
 Next: a second ECO round on this database, with a hold buffer on that scan input and sizing on the six setup
 endpoints, judged on its own extraction.
+
+Correction (run r10): the loop-slack and clock-report figures above were read with no wire parasitics, because
+the scripts extracted the wires but never passed them to the timer. On the layout of r09 the corrected
+figures are in runs/r10_release.rst.

@@ -8,7 +8,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics of the routed layout, read once for each corner
+# Parasitics of the routed layout, read once for each corner. Extraction
+# rewrites the wires in memory and drops the router's patch shapes (90,338 on
+# the layout of run r09, which left 13,842 V1 enclosure errors), so a
+# database is never written from this session after it. Edits go to a copy
+# read from the file instead.
 proc read_routed_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -39,10 +43,21 @@ proc path_stages {path_end} {
   return $stages
 }
 
+proc write_with_swaps {source swaps target} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $source
+  set block [[$copy getChip] getBlock]
+  foreach swap $swaps {
+    lassign $swap name master
+    [$block findInst $name] swapMaster [$copy findMaster $master]
+  }
+  odb::write_db $copy $target
+}
+
 # Setup: the slowest LVT gate on the worst path moves to the SLVT cell of the
 # same function. The flavours share one layout, so the wires stay as routed.
 proc swap_setup_paths {margin} {
-  set swapped 0
+  set swaps {}
   for {set step 0} {$step < 200} {incr step} {
     set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $margin]
     if {![llength $ends]} {
@@ -72,9 +87,10 @@ proc swap_setup_paths {margin} {
     puts [format "setup %.1f ps at %s: %s %s to %s" [get_property $path_end slack] \
       [get_full_name [get_property $path_end endpoint]] [$best getName] $old $new]
     $best swapMaster [[ord::get_db] findMaster $new]
-    incr swapped
+    lappend swaps [list [$best getName] $new]
   }
-  puts "gates moved to SLVT: $swapped"
+  puts "gates moved to SLVT: [llength $swaps]"
+  return $swaps
 }
 
 # Sign-off times the functional mode with scan_en held at 0 and the shift
@@ -86,7 +102,7 @@ set hold_margin 8.0
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_2_eco_timing_start.spef
 report_round "before the timing round"
-swap_setup_paths $setup_margin
+set swaps [swap_setup_paths $setup_margin]
 
 # Hold: a buffer at the capturing pin, placed on that pin, one more while the
 # endpoint still misses, as long as its setup keeps the margin.
@@ -124,7 +140,9 @@ report_round "after the timing round, nets of the new buffers without wires"
 # The router does not keep the wires of a routed database that it is given
 # (every net was routed again on top of them, with half a million shorts), so
 # a new buffer means routing the whole layout again, as the clock round does.
-if {$added} {
+if {!$added} {
+  write_with_swaps $::env(ROUTED_ODB) $swaps $::env(RESULTS_DIR)/5_2_route.odb
+} else {
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -156,13 +174,13 @@ if {$added} {
     -or_seed $::env(OR_SEED) \
     -droute_end_iter 64 \
     -verbose 1
+  set routed $::env(RESULTS_DIR)/5_2_eco_timing_routed.odb
+  orfs_write_db $routed
 
   # the new wires move setup a few ps either way, and a swap needs no wire
   read_routed_parasitics $::env(RESULTS_DIR)/5_2_eco_timing_routed.spef
   report_round "routed again"
-  swap_setup_paths $setup_margin
+  write_with_swaps $routed [swap_setup_paths $setup_margin] $::env(RESULTS_DIR)/5_2_route.odb
 }
 report_round "after the timing round"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

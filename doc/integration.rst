@@ -48,3 +48,26 @@ Power and layers
 The block uses M1 to M7. Its supply pins are the VDD and VSS straps on M7, and M8 and M9 above the block are
 left to the chip's grid, whose M8 straps must cross the M7 straps to feed them. The SRAM views are FakeRAM
 models with a typical corner only, so every timing figure through an SRAM is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into build/handoff. Each Liberty model is written in a
+session that loads only its own corner, because with both corners loaded the fast model takes the slow
+clock-to-output delays and hides hold misses at the chip level.
+
+=================== ===========================================================================================
+File                Contents
+=================== ===========================================================================================
+``bcdr.gds``        final layout, SRAMs as empty FakeRAM cells
+``bcdr.lef``        abstract with the pins and the occupied layers M1 to M7 blocked
+``bcdr.v``          final netlist
+``bcdr_func.sdc``   functional constraints as the timer read them, with the mean clock arrival resolved
+``bcdr.spef``       parasitics extracted from the routed wires (one set of rules serves both corners)
+``bcdr_slow.lib``   timing model at SS, 0.63 V, 100 C
+``bcdr_fast.lib``   timing model at FF
+=================== ===========================================================================================
+
+The models are written with an ideal drive on every input, so the chip's own clock and port drivers are
+counted once, at the chip level. The clock insertion delay inside the block (about 300 ps at SS, run r10) is
+part of every arc.

@@ -102,16 +102,109 @@ set hold_margin 8.0
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_2_eco_timing_start.spef
 report_round "before the timing round"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![string match */clk [get_full_name $pin]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc report_clock_spread {title} {
+  set mean [register_mean]
+  set latest 0.0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $mean)}]
+  }
+  puts [format "%s: latest register %.1f ps after the clk mean" $title $latest]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set lead [expr {$mean - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]
+      puts [format "%s: %s/clk %.1f ps ahead of the mean" $title [$inst getName] $lead]
+    }
+  }
+}
+
+# Clock corrections on the arrivals after the clock round, which routed the
+# layout again: its moves and the new wires left the east-edge symbol
+# registers of lane 10 52.9 ps after the mean and the state SRAMs 58.2 ps
+# ahead of it (run r10). A far-sink buffer whose flops arrive more than 35 ps
+# late moves one tree level up, and an SRAM clock more than 50 ps ahead gets a
+# buffer in front of its chain, of the size that brings it nearest 40 ps.
+report_clock_spread "before the timing round"
+set mean [register_mean]
+set clock_changes 0
+foreach buffer [$block getInsts] {
+  if {![string match *_far* [$buffer getName]]} {
+    continue
+  }
+  set latest -1e9
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+      if {[llength $pin]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$latest - $mean > 35.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [$buffer findITerm A]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr clock_changes
+    puts [format "%s: flops %.1f ps after the mean, fed from %s now" [$buffer getName] [expr {$latest - $mean}] [$parent getName]]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  set lead [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
+  if {$lead <= 50.0} {
+    continue
+  }
+  set head [$block findInst ${name}_clock_stage]
+  if {$head eq "NULL"} {
+    set head [$block findInst ${name}_clock_buffer]
+  }
+  lassign [[$head findITerm A] getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] -load_pins [get_pins [$head getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim_net
+  set trim [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+  set best ""
+  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    $trim swapMaster [[ord::get_db] findMaster $master]
+    set delay [expr {[get_property [get_pins [$trim getName]/Y] arrival_max_rise]
+                     - [get_property [get_pins [$trim getName]/A] arrival_max_rise]}]
+    if {$best eq "" || abs($lead - $delay - 40.0) < abs($lead - [lindex $best 1] - 40.0)} {
+      set best [list $master $delay]
+    }
+  }
+  $trim swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  incr clock_changes
+  puts [format "%s/clk: %.1f ps ahead of the mean, %s %s in front of its clock buffers takes %.1f ps" \
+    $name $lead [$trim getName] [lindex $best 0] [lindex $best 1]]
+}
+puts "clock changes: $clock_changes"
+
 set swaps [swap_setup_paths $setup_margin]
 
 # Hold: a buffer at the capturing pin, placed on that pin, one more while the
 # endpoint still misses, as long as its setup keeps the margin.
 set buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
 set added 0
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
 for {set step 0} {$step < 100} {incr step} {
   set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -slack_max $hold_margin]
   if {![llength $ends]} {
@@ -140,7 +233,7 @@ report_round "after the timing round, nets of the new buffers without wires"
 # The router does not keep the wires of a routed database that it is given
 # (every net was routed again on top of them, with half a million shorts), so
 # a new buffer means routing the whole layout again, as the clock round does.
-if {!$added} {
+if {!$added && !$clock_changes} {
   write_with_swaps $::env(ROUTED_ODB) $swaps $::env(RESULTS_DIR)/5_2_route.odb
 } else {
   set locked {}
@@ -180,6 +273,7 @@ if {!$added} {
   # the new wires move setup a few ps either way, and a swap needs no wire
   read_routed_parasitics $::env(RESULTS_DIR)/5_2_eco_timing_routed.spef
   report_round "routed again"
+  report_clock_spread "routed again"
   write_with_swaps $routed [swap_setup_paths $setup_margin] $::env(RESULTS_DIR)/5_2_route.odb
 }
 report_round "after the timing round"

@@ -136,8 +136,9 @@ estimate_parasitics -placement
 
 # SRAM clocks about 40 ps ahead of the register mean after routing, which
 # serves the macros' 50 ps input hold and leaves the read path its time. The
-# placement estimate read 0 to 3 ps more lead than the routed layout of run
-# r09 did at SS, so the pick aims at 40 ps here. Each SRAM gets a
+# placement estimate read 0 to 4 ps more lead than the routed layout of run
+# r09 did at SS and 9 ps more in run r10, so the pick aims at 40 ps here and
+# the ECO corrects what routing moves. Each SRAM gets a
 # buffer at its clock pin, fed from the ungated tree net that brings its pin
 # nearest that target. The pick is corrected by the measured arrival, since
 # the wire to the buffer adds a delay that the driver's arrival leaves out.

@@ -21,4 +21,6 @@ r06 76952cd (frozen RTL)         GDS, sign-off     +0.8    0         +3.9   0   
 r07 8f1ce81, clean checkout      GDS, sign-off     +0.8    0         +3.9   0        0     10,308    r07_release
 r08 de565ed, clean checkout      GDS, sign-off     +0.4    0         +5.8   0        0     10,306    r08_release
 r09 ECO of r08 moves far sinks   ECO, sign-off     -1.2    -0.004    -8.5   0        0     10,308    r09_eco_clock_skew
+r10 r09 layout, timing round     ECO, sign-off     +3.9    0         +7.4   0        0     10,309    r10_release
+r10 d06d75f, clean checkout      GDS, sign-off     +6.4    0         +8.0   0        0     10,312    r10_release
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

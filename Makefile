@@ -191,7 +191,7 @@ picture: $(FLOW_WORK)/place.stamp
 picture-final: $(FLOW_WORK)/eco.stamp
 	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/final.def \
 	  openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/final.def $(FLOW_WORK)/final.png
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/final.def $(FLOW_WORK)/final.png 900 routed
 
 # everything that a landing runs
 -include tests/tests.mk

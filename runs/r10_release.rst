@@ -96,7 +96,7 @@ placement estimate read 33 to 34 ps of lead, routing left 24.3 ps, and the clock
 which gave 58.2 ps, past the window on the other side. The clock round's moves and its new wires also left the
 far-sink buffer of seven lane-10 symbol registers 50.5 ps after the mean, although the reading before that round
 had not put it over 35 ps. Both were judged only before the clock round's routing, so the timing round now
-corrects the clock on the arrivals after it (run r11).
+corrects the clock on the arrivals after it (run r11, runs/r11_signoff_pass.rst).
 
 .. image:: img/r10_final.png
    :width: 600

@@ -7,46 +7,46 @@ symbols per cycle to the equalizer. Each ONU's loop state is kept in SRAM betwee
 from where that ONU ended, or from its ranging baseline. The block is one flat ASAP7 macro, top module `bcdr`,
 clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, full scan and clock gating.
 
-<img src="runs/img/r08_final_small.png" alt="bcdr routed, run r08" width="420">
+<img src="runs/img/r11_final_small.png" alt="bcdr routed, run r11" width="420">
 
-The routed block of run r08: the four SRAMs in the south band under their M5 to M7 straps, the logic above them.
+The routed block of run r11: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
 
-**Status: not signed off.** `make signoff` from a clean checkout (run r08) builds the routed GDS and runs the
-whole sign-off in both modes: equivalence with the synthesized netlist and the RTL is proved, and the layout,
-deck, IR-drop and crossing checks pass. In r08 setup and hold were met (+0.4 ps at SS, +5.8 ps at FF) and the
-port skew of three east-edge symbol registers was missed (63.5 ps against 47.05 ps). The ECO stage of the
-current flow moves their clock buffer up the tree (run r09): the clock checks then pass, and 1.2 ps of setup on
-six loop-filter endpoints and 8.5 ps of hold on one scan input are missed. The project's own clock report misses
-the SRAM clock lead of the grant-queue SRAMs (23.3 ps against 30 to 50 ps).
-signoff/pending lists every open item. The RTL and the outline are frozen (doc/specification.rst, RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+**Status: SIGNOFF PASS on the layout of run r11.** `signoff run signoff/bcdr.toml` passed every check in both
+modes at SS, TT and FF, and the project's own scripts passed on the same layout (loop slack, Vt mix, clock
+report, scan shift, reset simulation). Run r11 is the ECO stage of the current flow rerun on the routed database
+of run r10, which was a `make signoff` from a clean checkout; a whole `make signoff` from a clean checkout of
+the final commit was not run, and runs/r11_signoff_pass.rst says exactly what was. The margins are small (6.3 ps
+of setup at SS, 6.0 ps of hold at FF, port skew 4.0 ps under its limit), and every timing figure through an SRAM
+rests on the SRAMs' typical-only view and is an estimate. signoff/pending is empty. The RTL and the outline are
+frozen (doc/specification.rst, RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | -1.2 ps on 6 endpoints (func), +717.0 ps (shift); +0.4 ps before the ECO's clock move | r09, r08 |
-| Hold, FF | >= 0 | -8.5 ps on one scan input; +5.8 ps before the ECO's clock move | r09, r08 |
-| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +291.1 / +578.6 ps, hold +69.4 / +31.0 ps, preload +589.1 / +739.0 ps | r08 |
-| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r08 |
-| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r08 |
-| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r08 |
-| Port skew | limit of the sign-off clocks check (47.05 ps) | 39.0 ps; 63.5 ps before the ECO's clock move | r09, r08 |
-| Clock slew | 60 ps | 35.4 ps | r09 |
-| Size | about 50,000 cells | 52,485 logic cells, 58,011 placed cells | r08 |
+| Core clock, SS | 941 ps, setup slack >= 0 | +6.3 ps (func), +716.0 ps (shift) | r11 |
+| Hold, FF | >= 0 | +6.0 ps (func and shift); +11.1 ps at TT | r11 |
+| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +154.3 / +511.1 ps, hold +86.3 / +39.8 ps, preload +385.3 / +638.3 ps | r11 |
+| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r11 |
+| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r11 |
+| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r11 |
+| Port skew | limit of the sign-off clocks check (47.05 ps) | 43.1 ps | r11 |
+| Clock slew | 60 ps | 36.2 ps | r11 |
+| Size | about 50,000 cells | 52,485 logic cells, 58,117 placed cells | r11 |
 | Outline | about 1.4:1, 54% start | die 161.274 x 116.385 um, core 156.924 x 112.05 um (1.40:1), 54.1% | r06 |
-| Utilization | at most 65% (own limit) | 59.0% | r08 |
-| Layers | M1 to M7 | routed on M2 to M7, 61 um on M7, nothing on M8 or M9 | r08 |
-| SLVT share | <= 25% of cells | 0.43% | r08 |
-| Static IR drop | <= 2.5% per rail | 1.29% (9.0 mV) | r08 |
-| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | state SRAMs 47.2 ps, grant-queue SRAMs 23.3 ps: **missed** | r09 |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r08 |
-| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r08 |
-| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r08 |
+| Utilization | at most 65% (own limit) | 59.0% | r11 |
+| Layers | M1 to M7 | routed on M2 to M7, 62 um on M7, nothing on M8 or M9 | r11 |
+| SLVT share | <= 25% of cells | 0.47% | r11 |
+| Static IR drop | <= 2.5% per rail | 1.29% (9.0 mV) | r11 |
+| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 43.9 to 45.3 ps | r11 |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r11 |
+| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r11 |
+| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r11 |
 | Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | bench |
 | Hand-over | <= 4 cycles | 4 | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bench |
 | Coverage | 90% lines and branches | 97.84% lines, 94.77% branches | bench |
-| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs | r08 |
+| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs | r11 |
 
 Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit
 that last changed rtl/ or tests/cases/. Layout figures come from the run records in runs/, signed-off figures from
@@ -89,10 +89,12 @@ constraint, floorplan and scan checks and `signoff run --early` on the placed da
 | `make synth`, `make floorplan`, `make place` | the flow through global placement into build/flow |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make cts`, `make route` | clock tree with the SRAM clock plan and repair, global and detailed routing |
-| `make final` (`make eco`) | the ECO stage on the routed database, fill, final report and GDS, in the flow variant eco |
-| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml` and `make measure` |
+| `make final` (`make eco`) | the two ECO rounds on the routed database (clock, then timing), fill, final report and GDS, in the flow variant eco |
+| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml`, `make measure`, `make measure-selftest-routed` and `make handoff` |
 | `make measure` | loop slack at SS and FF, Vt mix, utilization, insertion delay, port-register and SRAM clock figures, scan shift on the final netlist, reset simulation |
 | `make measure-selftest` | each own script on a bad input |
+| `make measure-selftest-routed` | the loop slack on a copy of the final layout with one net's wires removed, which must fail |
+| `make handoff` | hand-off views in build/handoff: GDS, netlist, LEF, SDC, SPEF, Liberty at SS and FF |
 | `make picture`, `make picture-final` | placement and routed-layout pictures |
 | `make power-sources` | the IR-drop feed points (signoff/bcdr.power.toml) from the power grid |
 

@@ -1,4 +1,4 @@
-# Akermanite-BCDR limits, from the specification's targets. The outline joins them at RTL freeze.
+# Akermanite-BCDR limits, from the specification's targets, with the outline frozen with the RTL
 kind = "block"
 kit = "asap7"
 
@@ -99,3 +99,8 @@ max = 11720
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 4
+
+# die of 161.274 x 116.385 um frozen with the RTL, 54% starting utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 18770

@@ -77,8 +77,8 @@ ORFS_ECO = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco
 
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_CLOCK_INPUTS = flow/eco.tcl constraints/func.sdc
-ECO_INPUTS = flow/eco_timing.tcl constraints/func.sdc
+ECO_CLOCK_INPUTS = flow/eco.tcl flow/clock_moves.tcl constraints/func.sdc
+ECO_INPUTS = flow/eco_timing.tcl flow/clock_moves.tcl constraints/func.sdc
 
 $(FLOW_WORK)/cts.inputs: INPUTS = $(CTS_INPUTS)
 $(FLOW_WORK)/route.inputs: INPUTS = $(ROUTE_INPUTS)

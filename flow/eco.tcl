@@ -25,37 +25,15 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_moves.tcl]
 
 # A far-sink clock buffer whose flops arrive more than 35 ps after the clk
 # register mean on the routed parasitics moves one tree level up, because the
 # port skew of the east-edge symbol registers behind such a buffer was 63.5 ps
-# (run r08). The repair below then mends the hold paths that this shortens.
-set arrivals [dict create]
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  set name [string map {\\ {}} [get_full_name $pin]]
-  if {![string match */clk $name]} {
-    dict set arrivals $name [get_property $pin arrival_max_rise]
-  }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set moves {}
-
-foreach buffer [$block getInsts] {
-  if {![string match *_far* [$buffer getName]]} {
-    continue
-  }
-  set latest 0.0
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    set key "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
-    if {[$iterm isInputSignal] && [dict exists $arrivals $key]} {
-      set latest [expr {max($latest, [dict get $arrivals $key])}]
-    }
-  }
-  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-  if {$latest - $mean > 35.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend moves [list $buffer [[[$driver getInst] findITerm A] getNet] [expr {$latest - $mean}]]
-  }
-}
+# (run r08). All are chosen here and moved once the wires are gone. The repair
+# below then mends the hold paths that this shortens.
+set mean [register_mean]
+set moves [late_far_sinks $mean 35.0]
 
 # An SRAM whose clock leads the register mean by less than 30 or more than
 # 50 ps on the routed parasitics has the head of its clock buffers moved one
@@ -107,13 +85,7 @@ foreach net [$block getNets] {
 global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 global_route -start_incremental
 
-foreach move $moves {
-  lassign $move buffer parent late
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $parent
-  puts [format "%s: sinks %.1f ps after the mean, fed from %s now" [$buffer getName] $late [$parent getName]]
-}
+move_up $moves
 puts "clock buffers moved up: [llength $moves]"
 
 # Setup by sizing, Vt swap and buffering, hold by buffers. Removing a buffer

@@ -7,6 +7,7 @@ read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_moves.tcl]
 
 # Parasitics of the routed layout, read once for each corner. Extraction
 # rewrites the wires in memory and drops the router's patch shapes (90,338 on
@@ -107,16 +108,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-proc register_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {![string match */clk [get_full_name $pin]]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 proc report_clock_spread {title} {
   set mean [register_mean]
   set latest 0.0
@@ -136,34 +127,12 @@ proc report_clock_spread {title} {
 # layout again: its moves and the new wires left the east-edge symbol
 # registers of lane 10 52.9 ps after the mean and the state SRAMs 58.2 ps
 # ahead of it (run r10). A far-sink buffer whose flops arrive more than 35 ps
-# late moves one tree level up, and an SRAM clock more than 50 ps ahead gets a
-# buffer in front of its chain, of the size that brings it nearest 40 ps.
+# late moves one tree level up, each judged after the moves before it, and an
+# SRAM clock more than 50 ps ahead gets a buffer in front of its chain, of the
+# size that brings it nearest 40 ps.
 report_clock_spread "before the timing round"
 set mean [register_mean]
-set clock_changes 0
-foreach buffer [$block getInsts] {
-  if {![string match *_far* [$buffer getName]]} {
-    continue
-  }
-  set latest -1e9
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
-      if {[llength $pin]} {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-      }
-    }
-  }
-  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-  if {$latest - $mean > 35.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set input [$buffer findITerm A]
-    set parent [[[$driver getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $parent
-    incr clock_changes
-    puts [format "%s: flops %.1f ps after the mean, fed from %s now" [$buffer getName] [expr {$latest - $mean}] [$parent getName]]
-  }
-}
+set clock_changes [llength [late_far_sinks $mean 35.0 1]]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {

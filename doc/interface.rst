@@ -2,7 +2,7 @@ Akermanite-BCDR interface
 =========================
 
 This is what the block shows at its ports and registers. The timing and the behaviour behind each item are
-specified in the specification (doc/specification.rst), which this description follows section by section.
+specified in the Akermanite-BCDR specification, which this description follows section by section.
 Every port is registered at the edge of the block. The only logic between a port flop and its pin is the reset
 gate of the five core handshake outputs and of ``ring_out_valid``.
 

@@ -10,7 +10,7 @@ or from its ranging baseline. The block is one flat macro in ASAP7, top module `
 
 This document fixes every format, rounding rule and latency, so that the RTL is bit-exact and cycle-exact
 against the reference model (model/bcdr_model.py). Where the RTL and the model disagree, this document decides.
-The ports and registers are tabulated in the interface description (doc/interface.rst).
+The ports and registers are tabulated in the interface description, sections Ports and Registers.
 
 Cycle numbering
 ---------------
@@ -99,7 +99,7 @@ Descriptor
 
 ``map_descriptor`` carries one grant: ONU id, start S in nominal symbols from the frame's symbol 0 (valid below
 1,555,200), length in symbols, preamble type and the frame number modulo 4 of the frame it belongs to. The field
-positions are given in the interface description (doc/interface.rst).
+positions are given in the interface description, section Descriptor.
 
 Pipeline timing
 ---------------
@@ -823,8 +823,8 @@ arbitration          271,769  window reads aimed at write-backs and prefetches, 
                               (D2, D3)
 ==================== ======== ==============================================================================
 
-Together the runs take about 2.4 million core cycles. The R and D numbers are those of the design review
-(doc/design_review.rst). Finding R10 (report fields) is covered by every report of every case, and the
+Together the runs take about 2.4 million core cycles. The R and D numbers are those of the findings table
+in the design review. Finding R10 (report fields) is covered by every report of every case, and the
 reset-assertion rule (D6) by every reset of the reset cases. Status 10 (bad address) cannot be expressed in the
 ring record format and is left to inspection.
 
@@ -833,6 +833,6 @@ RTL freeze
 
 The RTL is frozen at TAPS = 4 with the lane-gate and clock-gate reset fixes of the first whole sign-off pass. The
 outline is frozen with it: a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um (1.40:1) inside a
-2.16 um margin, which the synthesized netlist fills to 54.1% at the start of placement (doc/floorplan.rst).
+2.16 um margin, which the synthesized netlist fills to 54.1% at the start of placement (Floorplan and power, section Outline).
 A later change to rtl/ needs a reason from a sign-off or timing report, a review finding or a failing test, and is
 made as an ECO where the plan asks for one.

@@ -18,7 +18,7 @@ of run r10, which was a `make signoff` from a clean checkout; a whole `make sign
 the final commit was not run, and runs/r11_signoff_pass.rst says exactly what was. The margins are small (6.3 ps
 of setup at SS, 6.0 ps of hold at FF, port skew 4.0 ps under its limit), and every timing figure through an SRAM
 rests on the SRAMs' typical-only view and is an estimate. signoff/pending is empty. The RTL and the outline are
-frozen (doc/specification.rst, RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+frozen (specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 

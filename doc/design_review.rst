@@ -65,8 +65,11 @@ frame_pulse_errors contains such a burst.
 Mutants
 -------
 
-The mutant that holds bit 0 of the burst timer's next drain count at 1 survives and cannot be caught, because
-the count then never returns to zero and only keeps the interpolator clock gate open. The extra edges load
+The mutant that holds bit 0 of the burst timer's next drain count at 1 (pin A of the ``if (reset)`` mux in the
+logic of ``u_burst_timer.drain``) survives signoff's mutant check, which cannot see it because no port shows
+it. The count then never returns to zero and only keeps the interpolator clock gates open. The extra edges load
 sample, tap, product and sum registers that the normal gate loads again in the three edges before a valid
 symbol uses them, valid, start, end and symbol registers that are already zero, and tags that are read only
-beside a valid symbol, so no port value changes.
+beside a valid symbol, so no port value changes. The project's clock-gate test (the specification, section
+Verification) kills it: ``python3 tests/clock_gates/run.py --mutant`` applies it to a copy of the RTL, and
+every case fails from cycle 74, where the lane gates are open after the core reset and before any burst.

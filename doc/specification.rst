@@ -695,13 +695,56 @@ Clock             Period       Domain
 
 The only crossings are the two handshake toggles and the two reset states through ``sync_2ff``, the request
 fields and response data (held stable, sampled by the other side only after the toggle has been
-synchronized), and both raw resets into their ``reset_sync``. Clock gates (``clock_gate``, SE on ``scan_en``)
-cover the interpolator lanes (enabled from the preload to the end of the burst plus the pipeline), the detector
-and loop filter, the grant-queue write path, the register file and the report FIFO. A gate never changes a port
-value compared with an ungated clock. The lane gate is therefore enabled in the preload cycle itself, because a
-burst whose start a realignment has already passed opens in lane 0 two cycles later, and its first taps use the
-samples of the cycle before. Full scan uses 8 chains in ``clk`` and 1 in ``ring_clk``, and the
-``reset_sync`` flops are the only unscanned flops.
+synchronized), and both raw resets into their ``reset_sync``. Full scan uses 8 chains in ``clk`` and 1 in
+``ring_clk``, and the ``reset_sync`` flops are the only unscanned flops.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that load only at known events are clocked through a ``clock_gate`` (SE on ``scan_en``), 38 gates in
+all: the interpolator and its 12 lanes, the detector, the loop filter, the four report FIFO entries, the grant
+queue's write data register and the read capture register of each bank, the state manager's baseline commit
+register and the read capture register of each of its SRAMs, and the register file's access, decode,
+configuration and response registers. A gate never changes a port value compared with an ungated clock. The
+lane gates are therefore enabled in the preload cycle itself, because a burst whose start a realignment has
+already passed opens in lane 0 two cycles later, and its first taps use the samples of the cycle before.
+
+No port shows a gate that stays open too long, so each enable is also held to the table below. Every enable is
+high while the core reset is asserted. Outside it, the enable must be low in the cycles that the table gives. E
+is the last cycle of the NCO's most recent burst, as in "Burst report", and before the first burst after a core
+reset the rows that count from E hold from the first cycle in which the reset is released. The NCO has a burst
+from the cycle after its preload compute cycle to E (see "Hand-over"). The cycles m, d, p and b are those of
+"Map interface", "Reading and release", "State manager" and "Clock-domain handshake".
+
+============================== ===== ==========================================================================
+Gates                          Count Enable low
+============================== ===== ==========================================================================
+interpolator and its lanes     13    from E+8, in every cycle in which the staging register is empty and the
+                                     NCO has no burst
+detector                       1     from E+12, in every cycle in which the NCO has no burst
+loop filter                    1     from E+13, in every cycle in which the NCO has no burst
+report FIFO entries            4     in every cycle but E+1 of a burst, whose report is pushed at edge E+2
+grant-queue write data         1     in every cycle but the check cycle m of a map transfer whose frame bits
+                                     are kept
+grant-queue read capture       2     in every cycle but d+2 of a read of its bank decided in cycle d
+state-manager baseline commit  1     in every cycle but b-1 of a baseline commit presented in cycle b
+state-manager read capture     2     in every cycle but p+1 of a read presented to its SRAM in cycle p, for a
+                                     prefetch or a ring window read
+register file                  13    in every cycle in which no ring access is in progress
+============================== ===== ==========================================================================
+
+The bounds at E follow "Pipeline timing": the last symbols of a burst are at the port in cycle E+5, its last
+error sum is registered at edge E+11 and its last gain products at edge E+12. A ring access is in progress from
+its cycle t (see "Clock-domain handshake") to the edge that completes it, and a window read also in the cycle
+after that edge, in which its data is copied for the ring. A toggle change that the core ignores because of a
+reset is in progress until it is ignored.
+
+The block is idle when no descriptor is between its read decision and its release check, the staging and
+preload registers are empty, the NCO has no burst, no symbol or error term is left in the interpolator, detector
+or loop filter, no map transfer is being checked and no ring access is in progress. Descriptors held in a bank
+do not count, because they reach the datapath only through a read. In an idle block every enable is low, so no
+gate stays open for ever. Note that the lane gates stay open while a preloaded burst waits for its start,
+however long the gap before it.
 
 Floorplan
 ---------
@@ -827,6 +870,24 @@ Together the runs take about 2.4 million core cycles. The R and D numbers are th
 in the design review. Finding R10 (report fields) is covered by every report of every case, and the
 reset-assertion rule (D6) by every reset of the reset cases. Status 10 (bad address) cannot be expressed in the
 ring record format and is left to inspection.
+
+Clock-gate test
+~~~~~~~~~~~~~~~
+
+The bench sees only the ports, so the enable table in "Clocking" has a test of its own, run by
+``make clock-gates`` (tests/clock_gates/run.py). It builds the bench with Verilator and a checker bound into
+``bcdr``, which reads the enable of every ``clock_gate`` and the state that the table refers to: the
+end-of-burst strobe, the NCO's burst, the staging and preload registers, descriptors in flight, the valid bits
+of the interpolator, detector and loop filter, the SRAM pins, map transfers and the ring access state. The
+checker reports a miss for an enable that is high in a cycle in which the table requires it low, for an enable
+still high after 16 consecutive idle cycles, and for a gate that opened and was not seen closed in such an idle
+stretch before the end of the run. A run without an idle stretch fails. A case passes when the bench passes and
+the checker reports no miss. All 11 cases end in an idle stretch, and together with the build they take about
+30 s on one core.
+
+``python3 tests/clock_gates/run.py --mutant`` runs the same cases on a copy of the RTL with bit 0 of the burst
+timer's next drain count held at 1 (see the design review, section Mutants). Every case must fail, from cycle
+74 on, with the lane gates open before any burst.
 
 RTL freeze
 ==========

@@ -1,4 +1,4 @@
-.PHONY: cases cases-check bench reset-sim
+.PHONY: cases cases-check bench reset-sim clock-gates clock-gates-selftest
 
 # bench cases from the reference model
 cases:
@@ -14,3 +14,15 @@ bench:
 # four-state reset simulation in Icarus
 reset-sim:
 	python3 tests/reset_x/run.py
+
+# clock-gate enables against the specification's table, on every bench case
+clock-gates:
+	python3 tests/clock_gates/run.py
+
+# the check must fail on the drain-count mutant that no port shows
+clock-gates-selftest:
+	@if python3 tests/clock_gates/run.py --mutant drain --build build/clock_gates_mutant > build/clock_gates_mutant.out 2>&1; then \
+	  echo "selftest clock gates: FAIL, the drain-count mutant passed, see build/clock_gates_mutant.out"; exit 1; fi
+	@grep -q '^clock gates: FAIL, 11 of 11 cases' build/clock_gates_mutant.out || \
+	  { echo "selftest clock gates: FAIL, not every case failed, see build/clock_gates_mutant.out"; exit 1; }
+	@echo "selftest clock gates: fails as expected, $$(grep '^clock gates: FAIL' build/clock_gates_mutant.out)"

@@ -1,4 +1,4 @@
-.PHONY: measure measure-selftest measure-selftest-routed loop-slack vt-mix clock-report scan-shift reset-x
+.PHONY: measure measure-selftest measure-selftest-routed loop-slack vt-mix clock-report scan-shift reset-x worst-paths scan-enable
 
 # the project's own measurements on the final layout; a variant is measured
 # with MEASURE_RESULTS set to its results folder
@@ -31,7 +31,7 @@ MEASURE_OPENROAD = FLOW_SETTINGS=$(abspath $(MEASURE_SETTINGS)) SPEF=$(MEASURE_S
 
 # Each step prints its figure lines and fails unless the script exits 0 and
 # its log ends in a PASS verdict, so a crash or a missing report fails too.
-measure: loop-slack vt-mix clock-report scan-shift reset-x
+measure: loop-slack vt-mix clock-report scan-shift reset-x worst-paths scan-enable
 
 loop-slack: $(MEASURE_SETTINGS)
 	@mkdir -p $(MEASURE)
@@ -62,6 +62,36 @@ clock-report: $(MEASURE_SETTINGS)
 	  echo "$$corner corner:"; \
 	  grep -E '^(utilization|clk|ring_clk|port registers|SRAM|clock report)' $$log; \
 	  tail -n 1 $$log | grep -q '^clock report .*: PASS$$' || { echo "clock report $$corner: FAIL, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# the five worst setup and hold paths of each mode and corner, and the worst
+# through an SRAM, each with what limits it
+MEASURE_MODES = func shift
+
+worst-paths: $(MEASURE_SETTINGS)
+	@mkdir -p $(MEASURE)
+	@status=0; \
+	for mode in $(MEASURE_MODES); do \
+	  for corner in $(MEASURE_CORNERS); do \
+	    log=$(MEASURE)/worst_paths_$${mode}_$$corner.log; \
+	    TIMING_CORNER=$$corner MODE=$$mode DATABASE=$(MEASURE_DB) $(MEASURE_OPENROAD) flow/worst_paths.tcl > $$log 2>&1 || status=1; \
+	    echo "$$mode mode, $$corner corner:"; \
+	    grep -E '^(setup|hold|worst paths) ' $$log; \
+	    tail -n 1 $$log | grep -q "^worst paths $$mode $$corner: .*: PASS$$" || { echo "worst paths $$mode $$corner: FAIL, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# scan_en arrival, slew and the tester's hold-off, which neither mode times
+scan-enable: $(MEASURE_SETTINGS)
+	@mkdir -p $(MEASURE)
+	@status=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  log=$(MEASURE)/scan_enable_$$corner.log; \
+	  TIMING_CORNER=$$corner DATABASE=$(MEASURE_DB) $(MEASURE_OPENROAD) flow/scan_enable.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^($$corner|scan enable)" $$log; \
+	  tail -n 1 $$log | grep -q "^scan enable $$corner: PASS$$" || { echo "scan enable $$corner: FAIL, see $$log"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -138,5 +168,14 @@ measure-selftest-routed: $(MEASURE_SETTINGS)
 	@$(call expect_failure,$(SELFTEST_MAKE) loop-slack MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow \
 	  MEASURE_DB=$(SELFTEST)/routed/wire_removed.odb,\
 	  $(SELFTEST)/routed/loop_slack.out,loop slack on a net without wires,^loop slack slow: FAIL. [0-9]+ drivers without extracted parasitics$$)
+	@$(call expect_failure,$(SELFTEST_MAKE) worst-paths MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow MEASURE_MODES=func \
+	  MEASURE_DB=$(SELFTEST)/routed/wire_removed.odb,\
+	  $(SELFTEST)/routed/worst_paths.out,worst paths on a net without wires,^worst paths func slow: FAIL. [0-9]+ drivers without extracted parasitics$$)
+	@rm -f $(SELFTEST)/routed/wire_removed.odb
+	@openroad -no_splash -python tests/cases/measure/scan_enable_cut.py $(MEASURE_DB) $(SELFTEST)/routed/scan_enable_cut.odb
+	@$(call expect_failure,$(SELFTEST_MAKE) scan-enable MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow \
+	  MEASURE_DB=$(SELFTEST)/routed/scan_enable_cut.odb,\
+	  $(SELFTEST)/routed/scan_enable.out,scan enable with one SE pin cut,^scan enable slow: FAIL. 1 SE pins not driven from scan_en)
+	@rm -f $(SELFTEST)/routed/scan_enable_cut.odb
 	@rm -f $(SELFTEST)/routed/wire_removed.odb
 	@echo "measure selftest on the routed layout: PASS"

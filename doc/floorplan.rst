@@ -63,9 +63,20 @@ M8, M9           none                  left to the chip's grid
 ================ ========= =========== ==========================================================
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the default via arrays break the
-deck's V6 spacing. The static drop is to be analysed with feed points on the M7 straps where the chip's M8
-straps would cross them, at 3 mW for each SRAM, against 2.5% of the supply on each rail. That analysis has not
-been run yet.
+deck's V6 spacing.
+
+The static drop is analysed by the sign-off command with the power of the bench workload, at 0.7 V, against
+2.5% of the supply on each rail. The feed points lie on the M7 straps where the chip's M8 straps are expected to
+cross them: M8 straps at a 21.6 um pitch, VDD 10.8 um and VSS 21.6 um above the core's lower edge, which gives
+five feed points on each M7 strap, 75 for VDD and 75 for VSS. flow/power_sources.py writes them into the
+sign-off configuration from the placed database.
+
+====== ================ =============== ==================
+Rail   Worst drop       Average drop    Run
+====== ================ =============== ==================
+VDD    9.0 mV (1.29%)   1.2 mV          r11
+VSS    7.2 mV (1.03%)   1.4 mV          r11
+====== ================ =============== ==================
 
 Layout measurements
 -------------------
@@ -86,9 +97,15 @@ Insertion delay, port skew      reported only                                   
 Scan shift                      every chain shifts a pattern, every scan flop    tests/scan_shift/run.py
                                 on a chain of its own clock
 Reset                           no unknown control output after reset            tests/reset_x/run.py
+Worst paths                     reported only: five worst setup and hold paths   flow/worst_paths.tcl
+                                per mode and corner, worst through an SRAM
+Scan enable                     every SE pin driven from scan_en, hold-off       flow/scan_enable.tcl
+                                under half the 10 ns test period
 =============================== ================================================ ===============================
 
 The 65% ceiling leaves the margin that the router needed at this cell count, and the lead window reads the plan's
 "about 40 ps" at the slow corner, where the SRAMs' 50 ps input hold binds. ``make measure-selftest`` runs each
 script on a bad input built from the placed database (a cut clock period, cells swapped to SLVT, a tightened
 utilization limit, a broken or misclocked chain, a removed reset) and fails unless every one of them fails.
+``make measure-selftest-routed`` does the same on copies of the final layout, one with a clock net's wires
+removed (loop slack and worst paths) and one with a scan flop's SE pin cut from ``scan_en``.

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route eco final signoff handoff ci-place check-floorplan clean-flow picture picture-final power-sources ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff handoff model-check model-check-selftest lef-check lef-check-selftest ci-place check-floorplan clean-flow picture picture-final power-sources ci FORCE
 
 # implementation flow through global placement
 
@@ -136,25 +136,101 @@ signoff:
 	$(MAKE) -k measure MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
 	$(MAKE) measure-selftest-routed MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) model-check || status=1; \
+	$(MAKE) lef-check || status=1; \
 	exit $$status
 
-# hand-off views of the final layout: GDS, netlist, abstract LEF, SDC, and
-# Liberty and SPEF at SS and FF, each corner in a session of its own
+# hand-off views of the final layout: GDS, netlist, abstract LEF, SDC and SPEF,
+# and Liberty at SS and FF for each mode, each corner and mode in a session of its own
 HANDOFF = build/handoff
 HANDOFF_RESULTS = $(FINAL_RESULTS)
+HANDOFF_SETTINGS = $(FLOW_WORK)/settings.tcl
+HANDOFF_THREADS = 2
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_OPENROAD = FLOW_SETTINGS=$(abspath $(HANDOFF_SETTINGS)) DATABASE=$(abspath $(HANDOFF_RESULTS))/6_final.odb \
+  openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
-handoff: $(FLOW_WORK)/settings.tcl
+handoff: $(HANDOFF_SETTINGS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/bcdr.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/bcdr.v
-	for corner in slow fast; do \
-	  TIMING_CORNER=$$corner DATABASE=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	    FLOW_SETTINGS=$(abspath $(FLOW_WORK)/settings.tcl) openroad -no_splash -exit -threads $(NUM_CORES) \
-	    flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1; \
-	  tail -n 1 $(HANDOFF)/handoff_$$corner.log | grep -q "^handoff $$corner: PASS$$" || { echo "handoff $$corner: FAIL, see $(HANDOFF)/handoff_$$corner.log"; exit 1; }; \
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF)/handoff_$${mode}_$$corner.log; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF)) $(HANDOFF_OPENROAD) flow/handoff.tcl > $$log 2>&1; \
+	    tail -n 1 $$log | grep "^handoff $$mode $$corner: PASS$$" || { echo "handoff $$mode $$corner: FAIL, see $$log"; exit 1; }; \
+	  done; \
 	done
 	ls -l $(HANDOFF)
+
+# Each model runs inside an empty top against the flat block at its own corner
+# and mode, on the hand-off SPEF. A group passes when its setup slack, hold
+# slack and latest clock-to-output agree within MODEL_CHECK_LIMIT.
+MODEL_CHECK = build/model_check
+MODEL_CHECK_LIMIT = 3
+MODEL_CHECK_LIBRARIES = $(HANDOFF)
+MODEL_CHECK_MODES = $(HANDOFF_MODES)
+MODEL_CHECK_CORNERS = $(HANDOFF_CORNERS)
+
+model-check: $(HANDOFF_SETTINGS)
+	@mkdir -p $(MODEL_CHECK)
+	@status=0; passed=0; count=0; \
+	for mode in $(MODEL_CHECK_MODES); do \
+	  for corner in $(MODEL_CHECK_CORNERS); do \
+	    count=$$((count + 1)); \
+	    flat=$(MODEL_CHECK)/flat_$${mode}_$$corner.log; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner MODEL_CHECK_DIR=$(abspath $(MODEL_CHECK)) SPEF=$(abspath $(HANDOFF))/bcdr.spef \
+	      $(HANDOFF_OPENROAD) flow/model_check.tcl > $$flat 2>&1; \
+	    tail -n 1 $$flat | grep -q "^model check $$mode $$corner: flat figures .*: PASS$$" || { echo "model check $$mode $$corner: FAIL, see $$flat"; status=1; continue; }; \
+	    log=$(MODEL_CHECK)/model_$${mode}_$$corner.log; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner MODEL_CHECK_DIR=$(abspath $(MODEL_CHECK)) MODEL_CHECK_LIMIT=$(MODEL_CHECK_LIMIT) \
+	      MODEL=$(abspath $(MODEL_CHECK_LIBRARIES))/bcdr_$${mode}_$$corner.lib FLOW_SETTINGS=$(abspath $(HANDOFF_SETTINGS)) \
+	      sta -no_splash -exit -threads $(HANDOFF_THREADS) flow/model_check.tcl > $$log 2>&1; \
+	    grep -E "^$$mode " $$log; \
+	    if tail -n 1 $$log | grep "^model check $$mode $$corner: .*: PASS$$"; then passed=$$((passed + 1)); \
+	    else tail -n 1 $$log | grep "^model check $$mode $$corner: .*: FAIL$$" || echo "model check $$mode $$corner: FAIL, see $$log"; status=1; fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "model check: $$passed of $$count corners and modes within $(MODEL_CHECK_LIMIT) ps of the flat block: $$verdict"; \
+	exit $$status
+
+# The fast functional model is written once more from a session that loads
+# both corners, which gives it the slow clock-to-output, and the check must
+# fail on it.
+MODEL_SELFTEST = $(MODEL_CHECK)/selftest
+
+model-check-selftest: $(HANDOFF_SETTINGS)
+	@rm -rf $(MODEL_SELFTEST)
+	@mkdir -p $(MODEL_SELFTEST)
+	@SPEF=$(abspath $(HANDOFF))/bcdr.spef MODEL=$(abspath $(MODEL_SELFTEST))/bcdr_func_fast.lib \
+	  $(HANDOFF_OPENROAD) tests/cases/handoff/both_corners.tcl > $(MODEL_SELFTEST)/both_corners.log 2>&1 \
+	  || { echo "model check selftest: FAIL, no model, see $(MODEL_SELFTEST)/both_corners.log"; exit 1; }
+	@$(call expect_failure,$(MAKE) --no-print-directory model-check MODEL_CHECK=$(MODEL_SELFTEST) \
+	  MODEL_CHECK_LIBRARIES=$(MODEL_SELFTEST) MODEL_CHECK_MODES=func MODEL_CHECK_CORNERS=fast,\
+	  $(MODEL_SELFTEST)/model_check.out,model check with both corners loaded,^func +fast +eq_symbol.* clock-to-output model [0-9.]+ flat [0-9.]+ diff [-+][0-9.]+ over)
+	@grep '^model check' $(MODEL_SELFTEST)/model_check.out
+	@echo "model check selftest: the check fails on the model with both corners loaded: PASS"
+
+# pins on the floorplan's edges and layers, and the supply straps
+lef-check:
+	@mkdir -p $(HANDOFF)
+	@log=$(HANDOFF)/lef_check.log; \
+	python3 flow/lef_check.py $(HANDOFF)/bcdr.lef > $$log 2>&1; status=$$?; \
+	grep -E '^(size|pins?|order|supply|lef check)' $$log; \
+	tail -n 1 $$log | grep -q '^lef check: .*: PASS$$' && test $$status -eq 0 || { echo "lef check: FAIL, see $$log"; exit 1; }
+
+LEF_SELFTEST = $(HANDOFF)/lef_selftest
+
+lef-check-selftest:
+	@rm -rf $(LEF_SELFTEST)
+	@mkdir -p $(LEF_SELFTEST)
+	@python3 tests/cases/handoff/moved_pin.py $(HANDOFF)/bcdr.lef $(LEF_SELFTEST)/bcdr.lef
+	@$(call expect_failure,$(MAKE) --no-print-directory lef-check HANDOFF=$(LEF_SELFTEST),\
+	  $(LEF_SELFTEST)/lef_check.out,lef check on a pin moved to another edge,^pin .* FAIL)
+	@echo "lef check selftest: PASS"
 
 # the flow's own settings, for the checks below
 $(FLOW_WORK)/settings.tcl: $(FLOW_WORK)/synth.inputs

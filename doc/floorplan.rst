@@ -68,7 +68,7 @@ deck's V6 spacing.
 The static drop is analysed by the sign-off command with the power of the bench workload, at 0.7 V, against
 2.5% of the supply on each rail. The feed points lie on the M7 straps where the chip's M8 straps are expected to
 cross them: M8 straps at a 21.6 um pitch, VDD 10.8 um and VSS 21.6 um above the core's lower edge, which gives
-five feed points on each M7 strap, 75 for VDD and 75 for VSS. flow/power_sources.py writes them into the
+five feed points on each M7 strap, 70 for VDD on its 14 straps and 75 for VSS on its 15. flow/power_sources.py writes them into the
 sign-off configuration from the placed database.
 
 ====== ================ =============== ==================

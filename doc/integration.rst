@@ -53,21 +53,74 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into build/handoff. Each Liberty model is written in a
-session that loads only its own corner, because with both corners loaded the fast model takes the slow
+session that loads only its own corner and mode, because with both corners loaded the fast model takes the slow
 clock-to-output delays and hides hold misses at the chip level.
 
-=================== ===========================================================================================
-File                Contents
-=================== ===========================================================================================
-``bcdr.gds``        final layout, SRAMs as empty FakeRAM cells
-``bcdr.lef``        abstract with the pins and the occupied layers M1 to M7 blocked
-``bcdr.v``          final netlist
-``bcdr_func.sdc``   functional constraints as the timer read them, with the mean clock arrival resolved
-``bcdr.spef``       parasitics extracted from the routed wires (one set of rules serves both corners)
-``bcdr_slow.lib``   timing model at SS, 0.63 V, 100 C
-``bcdr_fast.lib``   timing model at FF
-=================== ===========================================================================================
+======================== ======================================================================================
+File                     Contents
+======================== ======================================================================================
+``bcdr.gds``             final layout, SRAMs as empty FakeRAM cells
+``bcdr.lef``             abstract with the pins and the occupied layers M1 to M7 blocked
+``bcdr.v``               final netlist
+``bcdr_func.sdc``        functional constraints as the timer read them, with the mean clock arrival resolved
+``bcdr_shift.sdc``       shift constraints as the timer read them, with ``scan_en`` left free
+``bcdr.spef``            parasitics extracted from the routed wires (one set of rules serves both corners)
+``bcdr_func_slow.lib``   functional timing model at SS, 0.63 V, 100 C
+``bcdr_func_fast.lib``   functional timing model at FF
+``bcdr_shift_slow.lib``  shift timing model at SS, with the arcs of ``scan_in``, ``scan_out`` and ``scan_en``
+``bcdr_shift_fast.lib``  shift timing model at FF
+======================== ======================================================================================
 
-The models are written with an ideal drive on every input, so the chip's own clock and port drivers are
-counted once, at the chip level. The clock insertion delay inside the block (about 300 ps at SS, run r10) is
-part of every arc.
+The models are written with an ideal drive on every input, so the chip's own clock and port drivers are counted
+once, at the chip level. The driving cells of the SDC are therefore held back until the model is written,
+because the timer keeps a driving cell once it is set and would count the clock port's driver into every arc.
+The clock insertion delay inside the block is part of every arc (184 to 278 ps at SS and 109 to 177 ps at FF
+on the layout of run r11). The shift models leave ``scan_en`` free, because held at 1 it would have no arcs, and
+chip-level scan timing needs its setup and hold towards the scan flops and clock gates. The chip's shift
+constraints hold it as they need.
+
+Model check
+~~~~~~~~~~~
+
+``make model-check`` times each model inside an empty top and compares it with the flat block on the hand-off
+SPEF at the same corner and mode. The top takes the mode's clocks, uncertainty, port budgets, drivers, loads
+and derates. Its clocks reach the model's clock pin with no tree, driver or wire, so the model supplies the
+whole insertion delay, and the flat block is timed with its clock ports driven ideally in the same way. Since
+the budgets count from the mean clock arrival, the top's port delays are the budgets moved by the reference
+register's latency. For every port group, the worst setup slack, the worst hold slack and the latest
+clock-to-output of the model must lie within 3 ps of the flat block's. ``make model-check-selftest`` writes the
+fast functional model once more from a session with both corners loaded, and the check must fail on it.
+
+On the layout of run r11 the check fails in every corner and mode. The worst differences, model minus flat, are:
+
+=============== ================ ================ ================ ================ ================
+Mode, corner    Input setup      Input hold       Output setup     Output hold      Clock-to-output
+=============== ================ ================ ================ ================ ================
+func, SS        +22.1 ps         +16.1 ps         +4.3 ps          +18.5 ps         -4.2 ps
+func, FF        +12.3 ps         +9.7 ps          +2.1 ps          +8.2 ps          -2.2 ps
+shift, SS       +72.7 ps         +16.2 ps         +1.1 ps          +18.5 ps         -1.2 ps
+shift, FF       +47.3 ps         +10.3 ps         +1.0 ps          +8.3 ps          -1.0 ps
+=============== ================ ================ ================ ================ ================
+
+A positive difference means that the model is optimistic. Three causes were found:
+
+* The model holds nominal delays, because write_timing_model does not apply set_timing_derate. The chip's
+  derates restore the clock-to-output arcs, but the setup and hold arcs of the inputs miss 5% of the block's
+  own insertion delay and input paths. The scan_en figures in shift are the largest, because its paths run
+  through the long scan-enable tree. Written from delays scaled by the derates (through an SDF), the functional
+  SS model came to within +4.1 ps on input setup and -2.1 ps on input hold.
+* A Liberty arc holds one clock-to-output table, from the late analysis. The chip then checks hold at the
+  outputs against the late paths, while the flat block uses its early ones, whose cells see the low end of the
+  ASAP7 pin capacitance ranges.
+* The ideal input drive leaves the data inputs without slew, and the slower slew from the port driver merges
+  into some internal paths in the flat block. With the drivers kept on the data inputs, the ring output's
+  clock-to-output came to within 0.9 ps.
+
+Until the models hold these, the chip must keep the differences in the table as margin at the block's ports.
+With ``scan_en`` free, its paths into the ``ring_clk`` flops of chain 8 fall under the 941 ps crossing bound of
+the shift constraints and show about -4.5 ns of setup slack, in the model and the flat block alike.
+
+``make lef-check`` holds the abstract to the pin plan: every ``adc_`` pin on the west edge and every ``eq_`` pin
+on the east edge on M4, every other signal pin on the south edge on M5 in the order of the floorplan, and the
+supply pins as the M7 straps of the grid, 15 for VSS and 14 for VDD at a pitch of 10.8 um. ``make
+lef-check-selftest`` moves one ``adc_`` pin to the south edge and must see the check fail.

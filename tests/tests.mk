@@ -1,4 +1,4 @@
-.PHONY: cases cases-check bench reset-sim clock-gates clock-gates-selftest
+.PHONY: cases cases-check bench reset-sim sync-latency clock-gates clock-gates-selftest
 
 # bench cases from the reference model
 cases:
@@ -26,3 +26,7 @@ clock-gates-selftest:
 	@grep -q '^clock gates: FAIL, 11 of 11 cases' build/clock_gates_mutant.out || \
 	  { echo "selftest clock gates: FAIL, not every case failed, see build/clock_gates_mutant.out"; exit 1; }
 	@echo "selftest clock gates: fails as expected, $$(grep '^clock gates: FAIL' build/clock_gates_mutant.out)"
+
+# ring accesses under resets with a random 2 or 3 cycle synchronizer latency
+sync-latency:
+	python3 tests/sync_latency/run.py

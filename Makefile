@@ -273,4 +273,4 @@ picture-final: $(FLOW_WORK)/eco.stamp
 -include tests/tests.mk
 -include flow/measure.mk
 
-ci: cases-check bench reset-sim clock-gates clock-gates-selftest ci-place measure-selftest
+ci: cases-check bench reset-sim clock-gates clock-gates-selftest sync-latency ci-place measure-selftest

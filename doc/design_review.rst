@@ -41,7 +41,9 @@ D2  Nothing decides between a stored loop state and a      serious  state_valid 
 D3  A descriptor stalled across the bank swap lands in     serious  descriptors carry their frame number modulo 4 and  frame_pulse_errors, arbitration
     the next frame's bank                                           are discarded and counted when it differs
 D4  A toggle that a one-domain reset clears looks like a   serious  the receiver acts on a change only after three     core_reset, ring_reset,
-    request or an acknowledge                                       cycles without the other domain's reset            both_resets
+    request or an acknowledge                                       cycles without the other domain's reset; the       both_resets; sync_latency
+                                                                    response data and status keep their value through  (``make sync-latency``)
+                                                                    a core reset
 D5  A missing frame pulse moves a frame by half a cycle    serious  a missing pulse keeps the prediction and counts,   gaps_and_short_bursts,
                                                                     an early pulse when 132,813 is predicted sets the  frame_parity, frame_pulse_errors
                                                                     half-cycle phase
@@ -53,8 +55,21 @@ Two budget figures were found within limits and are watched rather than fixed: t
 band after scan and repair growth, and the write hold at the SRAM inputs at the fast corner.
 
 D4 rests on the three-cycle hold-off, which the bench exercises only with both synchronizers passing their
-signals in the same cycle, because RTL simulation has no synchronizer skew. A skew between the toggle and the
-reset state of up to one receiving cycle is therefore not shown by any test yet.
+signals in the same cycle, because RTL simulation has no synchronizer skew. The synchronizer test
+(tests/sync_latency) swaps in a model of ``sync_2ff`` whose first stage takes each change at the next receiving
+edge or one edge later, at random for every change and every instance, and lets resets of either domain fall in
+every cycle of a ring transfer, for reads and writes of a plain register and of a baseline word, over 8 seeds.
+It checks that no access is duplicated, invented or lost, that each answer carries the status and data that the
+specification allows, and that the next access after the reset works.
+
+Under ring resets it passed from the start, with toggles reaching the core up to one cycle before the ring
+reset state. Under core resets it failed: a completed access was answered with status 00 and data 0, 753 times
+over the 8 seeds, and the same happened with the plain two-flop synchronizer. The core reset cleared the
+response data one cycle after the acknowledge had been sent, and the ring, which samples that data up to three
+ring cycles later, had not yet seen the reset. The reference model cleared it too, so core_reset and
+both_resets expected data 0 for eight such answers. The response data and status now keep their value through a
+core reset, in the RTL and the model, and the test passes. ``python3 tests/sync_latency/run.py --bad-model``
+delays both reset-state crossings by three edges and must fail, with a write answered 00 that never took effect.
 
 One fault was found in the RTL after the review. After a frame realignment, a burst whose start had already
 passed opened in lane 0 two cycles after its preload, but the lane clock gate opened one edge too late to

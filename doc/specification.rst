@@ -664,7 +664,9 @@ and edge r+3 is the first functional edge. ``map_ready``, ``rpt_valid``, ``eq_sy
 ``eq_burst_start`` and ``eq_burst_end`` are ANDed with the inverted reset at the pin, so they are low in every
 cycle in which the core reset is asserted, and no transfer is accepted at the edge that ends such a cycle.
 The core reset clears the grant queue, the staging register, the NCO and loop filter, state_valid, the report
-FIFO, every register of the register file (to the reset values above) and the core side of the handshake. It
+FIFO, every register of the register file (to the reset values above) and the core side of the handshake, except
+the response data and status. Those keep their value until the next access completes, because the ring samples
+them up to three ring cycles after the acknowledge toggle and may act before it sees the reset. It
 keeps the contents of the four SRAMs. An access in progress in the core is abandoned, and the ring answers it
 with status 01. The converter register and the data pipeline of the interpolator have no reset, since no port
 shows them without a valid bit.
@@ -889,6 +891,16 @@ the checker reports no miss. All 11 cases end in an idle stretch, and together w
 timer's next drain count held at 1 (see the design review, section Mutants). Every case must fail, from cycle
 74 on, with the lane gates open before any burst.
 
+Synchronizer test
+~~~~~~~~~~~~~~~~~
+
+``make sync-latency`` (tests/sync_latency/run.py) builds ``bcdr`` with a ``sync_2ff`` model whose latency is two
+or three receiving cycles, drawn at random for every change of every synchronizer. Core and ring resets of the
+minimum length and longer fall in every cycle of a ring transfer, from two cycles before the header to two
+after the data word, for reads and writes of SCRATCH and BASELINE_HIGH, with 8 seeds in each domain. A ring
+answer must be the one that the handshake rules above allow, ACCESS_COUNT must count every completed access
+once, and the access after each reset must complete normally.
+
 RTL freeze
 ==========
 
@@ -896,4 +908,5 @@ The RTL is frozen at TAPS = 4 with the lane-gate and clock-gate reset fixes of t
 outline is frozen with it: a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um (1.40:1) inside a
 2.16 um margin, which the synthesized netlist fills to 54.1% at the start of placement (Floorplan and power, section Outline).
 A later change to rtl/ needs a reason from a sign-off or timing report, a review finding or a failing test, and is
-made as an ECO where the plan asks for one.
+made as an ECO where the plan asks for one. One such change was made: the response data and status of the
+register file were taken out of the core reset, on the failing synchronizer test (design review, D4).

@@ -176,6 +176,9 @@ class Core:
         self.cycle = 0
         self.trace = None
         self.events = None
+        # the response for the ring keeps its value through a core reset
+        self.hold_status = 0
+        self.hold_data = 0
         self.reset_state()
         self.outputs = self.port_values()
 
@@ -244,8 +247,6 @@ class Core:
         self.acknowledge = 0
         self.wait_count = 0
         self.access = None
-        self.hold_status = 0
-        self.hold_data = 0
 
         self.eq_symbol = 0
         self.eq_valid = 0

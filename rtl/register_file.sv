@@ -594,13 +594,13 @@ module register_file (
     .gated_clk   (response_clock)
   );
 
+  // The response stays out of the core reset: the ring samples it up to three
+  // ring cycles after the acknowledge, and may not yet see a reset that
+  // falls in between.
   always_ff @(posedge response_clock) begin
-    if (reset) begin
-      response_data <= '0;
-      response_error <= 1'b0;
-    end else if (copy) begin
+    if (copy) begin
       response_data <= window_value;
-    end else begin
+    end else if (!reset) begin
       response_data <= access_write ? (known ? access_data : 32'd0) : register_value;
       response_error <= register_done && !known;
     end

@@ -69,7 +69,9 @@ response data one cycle after the acknowledge had been sent, and the ring, which
 ring cycles later, had not yet seen the reset. The reference model cleared it too, so core_reset and
 both_resets expected data 0 for eight such answers. The response data and status now keep their value through a
 core reset, in the RTL and the model, and the test passes. ``python3 tests/sync_latency/run.py --bad-model``
-delays both reset-state crossings by three edges and must fail, with a write answered 00 that never took effect.
+delays both reset-state crossings by three edges and must fail. It does, in the core runs only: the ring takes
+the acknowledge toggle that the core reset clears for a completion and answers a read with status 00 and the
+data of the access before (510 misses over the 8 seeds).
 
 One fault was found in the RTL after the review. After a frame realignment, a burst whose start had already
 passed opened in lane 0 two cycles after its preload, but the lane clock gate opened one edge too late to

@@ -39,9 +39,10 @@ gave the same netlist and the same cell positions as in r10, whose routed databa
 every instance's name, master, location and orientation and of every net's connections agreed at 3_place,
 4_cts and 5_1_grt). The route guides did not: route.guide lists the same segments for every net, but those of
 one clock net, delaynet_11_clk, in another order. The detailed router reads the guides in that order, and its
-first iteration already differed (11,614 violations against 11,482 in r10), so every later stage diverged. The
-global router orders that net's segments by something that changes from one process to the next, so the flow
-repeats a run only up to this order, even at a fixed thread count. Runs r06 and r07 happened to agree.
+first iteration already differed (11,614 violations against 11,482 in r10), so every later stage diverged. Since
+the global router's input was the same, the order rests on something outside the design data; the cause inside
+the router was not traced. The flow therefore repeats a run only up to this order, even at a fixed thread count,
+and runs r06 and r07 happened to agree.
 
 The ECO rounds then judged the new wires. The clock round moved the same seven far-sink buffers and the same
 two SRAM chains as in r10; the timing round moved three far-sink buffers (four in r11), trimmed both state

@@ -141,7 +141,8 @@ signoff:
 	exit $$status
 
 # hand-off views of the final layout: GDS, netlist, abstract LEF, SDC and SPEF,
-# and Liberty at SS and FF for each mode, each corner and mode in a session of its own
+# and max and min Liberty at SS and FF for each mode, each corner and mode in a
+# session of its own
 HANDOFF = build/handoff
 HANDOFF_RESULTS = $(FINAL_RESULTS)
 HANDOFF_SETTINGS = $(FLOW_WORK)/settings.tcl
@@ -165,9 +166,10 @@ handoff: $(HANDOFF_SETTINGS)
 	done
 	ls -l $(HANDOFF)
 
-# Each model runs inside an empty top against the flat block at its own corner
-# and mode, on the hand-off SPEF. A group passes when its setup slack, hold
-# slack and latest clock-to-output agree within MODEL_CHECK_LIMIT.
+# Each max and min model pair runs inside an empty top against the flat
+# block at its own corner and mode, on the hand-off SPEF. A group passes when
+# its setup slack, hold slack and latest clock-to-output agree within
+# MODEL_CHECK_LIMIT.
 MODEL_CHECK = build/model_check
 MODEL_CHECK_LIMIT = 3
 MODEL_CHECK_LIBRARIES = $(HANDOFF)
@@ -186,7 +188,8 @@ model-check: $(HANDOFF_SETTINGS)
 	    tail -n 1 $$flat | grep -q "^model check $$mode $$corner: flat figures .*: PASS$$" || { echo "model check $$mode $$corner: FAIL, see $$flat"; status=1; continue; }; \
 	    log=$(MODEL_CHECK)/model_$${mode}_$$corner.log; \
 	    TIMING_MODE=$$mode TIMING_CORNER=$$corner MODEL_CHECK_DIR=$(abspath $(MODEL_CHECK)) MODEL_CHECK_LIMIT=$(MODEL_CHECK_LIMIT) \
-	      MODEL=$(abspath $(MODEL_CHECK_LIBRARIES))/bcdr_$${mode}_$$corner.lib FLOW_SETTINGS=$(abspath $(HANDOFF_SETTINGS)) \
+	      MODEL=$(abspath $(MODEL_CHECK_LIBRARIES))/bcdr_$${mode}_$$corner.lib MODEL_MIN=$(abspath $(MODEL_CHECK_LIBRARIES))/bcdr_$${mode}_$${corner}_min.lib \
+	      FLOW_SETTINGS=$(abspath $(HANDOFF_SETTINGS)) \
 	      sta -no_splash -exit -threads $(HANDOFF_THREADS) flow/model_check.tcl > $$log 2>&1; \
 	    grep -E "^$$mode " $$log; \
 	    if tail -n 1 $$log | grep "^model check $$mode $$corner: .*: PASS$$"; then passed=$$((passed + 1)); \
@@ -197,15 +200,16 @@ model-check: $(HANDOFF_SETTINGS)
 	echo "model check: $$passed of $$count corners and modes within $(MODEL_CHECK_LIMIT) ps of the flat block: $$verdict"; \
 	exit $$status
 
-# The fast functional model is written once more from a session that loads
-# both corners, which gives it the slow clock-to-output, and the check must
-# fail on it.
+# The fast functional models are written once more from a session that
+# loads both corners, which gives them the slow clock-to-output, and the
+# check must fail on them.
 MODEL_SELFTEST = $(MODEL_CHECK)/selftest
 
 model-check-selftest: $(HANDOFF_SETTINGS)
 	@rm -rf $(MODEL_SELFTEST)
 	@mkdir -p $(MODEL_SELFTEST)
 	@SPEF=$(abspath $(HANDOFF))/bcdr.spef MODEL=$(abspath $(MODEL_SELFTEST))/bcdr_func_fast.lib \
+	  MODEL_MIN=$(abspath $(MODEL_SELFTEST))/bcdr_func_fast_min.lib \
 	  $(HANDOFF_OPENROAD) tests/cases/handoff/both_corners.tcl > $(MODEL_SELFTEST)/both_corners.log 2>&1 \
 	  || { echo "model check selftest: FAIL, no model, see $(MODEL_SELFTEST)/both_corners.log"; exit 1; }
 	@$(call expect_failure,$(MAKE) --no-print-directory model-check MODEL_CHECK=$(MODEL_SELFTEST) \

@@ -56,69 +56,83 @@ Hand-off views
 session that loads only its own corner and mode, because with both corners loaded the fast model takes the slow
 clock-to-output delays and hides hold misses at the chip level.
 
-======================== ======================================================================================
-File                     Contents
-======================== ======================================================================================
-``bcdr.gds``             final layout, SRAMs as empty FakeRAM cells
-``bcdr.lef``             abstract with the pins and the occupied layers M1 to M7 blocked
-``bcdr.v``               final netlist
-``bcdr_func.sdc``        functional constraints as the timer read them, with the mean clock arrival resolved
-``bcdr_shift.sdc``       shift constraints as the timer read them, with ``scan_en`` left free
-``bcdr.spef``            parasitics extracted from the routed wires (one set of rules serves both corners)
-``bcdr_func_slow.lib``   functional timing model at SS, 0.63 V, 100 C
-``bcdr_func_fast.lib``   functional timing model at FF
-``bcdr_shift_slow.lib``  shift timing model at SS, with the arcs of ``scan_in``, ``scan_out`` and ``scan_en``
-``bcdr_shift_fast.lib``  shift timing model at FF
-======================== ======================================================================================
+=========================== ===================================================================================
+File                        Contents
+=========================== ===================================================================================
+``bcdr.gds``                final layout, SRAMs as empty FakeRAM cells
+``bcdr.lef``                abstract with the pins and the occupied layers M1 to M7 blocked
+``bcdr.v``                  final netlist
+``bcdr_func.sdc``           functional constraints as the timer read them, with the mean clock arrival resolved
+``bcdr_shift.sdc``          shift constraints as the timer read them, with ``scan_en`` left free
+``bcdr.spef``               parasitics extracted from the routed wires (one set of rules serves both corners)
+``bcdr_func_slow.lib``      functional max model at SS, 0.63 V, 100 C, for setup and the latest clock-to-output
+``bcdr_func_slow_min.lib``  functional min model at SS, for hold and the earliest clock-to-output
+``bcdr_func_fast.lib``      functional max model at FF
+``bcdr_func_fast_min.lib``  functional min model at FF
+``bcdr_shift_slow.lib``     shift max model at SS, with the arcs of ``scan_in``, ``scan_out`` and ``scan_en``
+``bcdr_shift_slow_min.lib`` shift min model at SS
+``bcdr_shift_fast.lib``     shift max model at FF
+``bcdr_shift_fast_min.lib`` shift min model at FF
+=========================== ===================================================================================
 
-The models are written with an ideal drive on every input, so the chip's own clock and port drivers are counted
-once, at the chip level. The driving cells of the SDC are therefore held back until the model is written,
-because the timer keeps a driving cell once it is set and would count the clock port's driver into every arc.
-The clock insertion delay inside the block is part of every arc (184 to 278 ps at SS and 109 to 177 ps at FF
-on the layout of run r11). The shift models leave ``scan_en`` free, because held at 1 it would have no arcs, and
-chip-level scan timing needs its setup and hold towards the scan flops and clock gates. The chip's shift
-constraints hold it as they need.
+The chip reads each max model for its late analysis and the min model of the same corner and mode for its early
+analysis (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). The two models differ only in their
+clock-to-output tables. Both carry the derates of the block's constraints, 5% on cells and wires and 10% on the
+SRAMs, so the chip must set a derate of 1.0 on the block's instance.
+
+The clock ports are taken as ideal, so the chip's clock driver is counted once, at the chip level, and the clock
+insertion delay inside the block is part of every arc (175 to 300 ps at SS and 104 to 194 ps at FF on the layout
+of run r11). The data inputs are timed with the slew of the BUFx2_ASAP7_75t_R driver of the constraints but
+without its delay, which the chip counts itself. Without that slew the inputs came out up to 4 ps optimistic.
+The shift models leave ``scan_en`` free, because held at 1 it would have no arcs, and chip-level scan timing
+needs its setup and hold towards the scan flops and clock gates. The chip's shift constraints hold it as they
+need.
+
+write_timing_model leaves out set_timing_derate. The block's delays are therefore written as an SDF, scaled by
+the derates, early delays as minimum and late ones as maximum, and read back before the model is written. The
+timing checks are left to the timer, since some of them were read back from the SDF under the wrong condition.
+write_timing_model also builds each clock-to-output table from the latest path to the output and takes the load
+from the output cell's library table, without derate and without the wire to the pin. Each table is therefore
+moved onto the block's own arrival at the 10 fF load of the constraints, the latest late arrival in the max
+model and the earliest early one in the min model, and its slope is derated as the cells are.
 
 Model check
 ~~~~~~~~~~~
 
-``make model-check`` times each model inside an empty top and compares it with the flat block on the hand-off
-SPEF at the same corner and mode. The top takes the mode's clocks, uncertainty, port budgets, drivers, loads
-and derates. Its clocks reach the model's clock pin with no tree, driver or wire, so the model supplies the
-whole insertion delay, and the flat block is timed with its clock ports driven ideally in the same way. Since
-the budgets count from the mean clock arrival, the top's port delays are the budgets moved by the reference
-register's latency. For every port group, the worst setup slack, the worst hold slack and the latest
-clock-to-output of the model must lie within 3 ps of the flat block's. ``make model-check-selftest`` writes the
-fast functional model once more from a session with both corners loaded, and the check must fail on it.
+``make model-check`` times each pair of models inside an empty top and compares it with the flat block on the
+hand-off SPEF at the same corner and mode. The top takes the mode's clocks, uncertainty, port budgets, drivers,
+loads and derates, with a derate of 1.0 on the block. Its clocks reach the model's clock pin with no tree, driver
+or wire, so the model supplies the whole insertion delay, and the flat block is timed with its clock ports driven
+ideally in the same way. Since the budgets count from the mean clock arrival, the top's port delays are the
+budgets moved by the reference register's latency. The max model serves the late analysis and the min model the
+early one, so the hold figures come from the min model. For every port group, the worst setup slack, the worst
+hold slack and the latest clock-to-output of the model must lie within 3 ps of the flat block's. ``make
+model-check-selftest`` writes the fast functional models once more from a session with both corners loaded, and
+the check must fail on them.
 
-On the layout of run r11 the check fails in every corner and mode. The worst differences, model minus flat, are:
+On the layout of run r11 the check passes in every corner and mode. The worst differences, model minus flat, are:
 
 =============== ================ ================ ================ ================ ================
 Mode, corner    Input setup      Input hold       Output setup     Output hold      Clock-to-output
 =============== ================ ================ ================ ================ ================
-func, SS        +22.1 ps         +16.1 ps         +4.3 ps          +18.5 ps         -4.2 ps
-func, FF        +12.3 ps         +9.7 ps          +2.1 ps          +8.2 ps          -2.2 ps
-shift, SS       +72.7 ps         +16.2 ps         +1.1 ps          +18.5 ps         -1.2 ps
-shift, FF       +47.3 ps         +10.3 ps         +1.0 ps          +8.3 ps          -1.0 ps
+func, SS        +0.2 ps          +0.4 ps          0.0 ps           0.0 ps           0.0 ps
+func, FF        +0.2 ps          +0.2 ps          0.0 ps           0.0 ps           0.0 ps
+shift, SS       +0.6 ps          +0.6 ps          0.0 ps           0.0 ps           0.0 ps
+shift, FF       +0.7 ps          +0.2 ps          0.0 ps           0.0 ps           0.0 ps
 =============== ================ ================ ================ ================ ================
 
-A positive difference means that the model is optimistic. Three causes were found:
+A positive difference means that the model is optimistic. At the outputs the models agree by construction at the
+10 fF of the constraints. With 5 and 25 fF on every output, the functional SS models came within 1.4 and 3.9 ps
+of the flat block on each output, because the library slope leaves out the resistance of the block's wire to
+the pin, which is longest on ``rpt_data``. At the inputs the chip's driver sees the model's pin as one
+capacitance in place of the block's wire. That costs up to 2 ps on a single port (``scan_in[2]``, whose wire
+carries 8.5 fF) and 0.7 ps on a group.
 
-* The model holds nominal delays, because write_timing_model does not apply set_timing_derate. The chip's
-  derates restore the clock-to-output arcs, but the setup and hold arcs of the inputs miss 5% of the block's
-  own insertion delay and input paths. The scan_en figures in shift are the largest, because its paths run
-  through the long scan-enable tree. Written from delays scaled by the derates (through an SDF), the functional
-  SS model came to within +4.1 ps on input setup and -2.1 ps on input hold.
-* A Liberty arc holds one clock-to-output table, from the late analysis. The chip then checks hold at the
-  outputs against the late paths, while the flat block uses its early ones, whose cells see the low end of the
-  ASAP7 pin capacitance ranges.
-* The ideal input drive leaves the data inputs without slew, and the slower slew from the port driver merges
-  into some internal paths in the flat block. With the drivers kept on the data inputs, the ring output's
-  clock-to-output came to within 0.9 ps.
-
-Until the models hold these, the chip must keep the differences in the table as margin at the block's ports.
-With ``scan_en`` free, its paths into the ``ring_clk`` flops of chain 8 fall under the 941 ps crossing bound of
-the shift constraints and show about -4.5 ns of setup slack, in the model and the flat block alike.
+The paths from ``scan_en`` into the ``ring_clk`` flops of chain 8 are shown and not compared. They fall under
+the 941 ps crossing bound of the shift constraints, whose -ignore_clock_latency leaves out the block's
+``ring_clk`` latency, while a Liberty setup arc is taken against the clock pin and keeps it. The model is
+therefore 56 ps optimistic there at SS and 36 ps at FF. Both show about -4.5 ns of setup slack, and the
+scan-enable measurement gives the timing of ``scan_en``.
 
 ``make lef-check`` holds the abstract to the pin plan: every ``adc_`` pin on the west edge and every ``eq_`` pin
 on the east edge on M4, every other signal pin on the south edge on M5 in the order of the floorplan, and the

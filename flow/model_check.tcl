@@ -25,14 +25,18 @@ if {$mode eq "shift"} {
   lappend groups "scan_in" {scan_in*} {} "scan_en" {scan_en} {} "scan_out" {} {scan_out*}
 }
 
+# A Liberty setup arc counts the block's clock latency, which the crossing bound's -ignore_clock_latency leaves out.
+set excluded {"scan_en" ring_clk}
+
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
 
 # worst setup and hold slack of the paths from the inputs and to the
-# outputs, and the latest arrival at an output after its clock edge
-proc group_figures {inputs outputs} {
-  set figures [dict create setup - hold - output -]
+# outputs, and the latest arrival at an output after its clock edge, with
+# the paths to an excluded clock kept apart
+proc group_figures {inputs outputs {excluded_clock ""}} {
+  set figures [dict create setup - hold - output - "excluded setup" - "excluded hold" -]
   foreach {direction patterns} [list -from $inputs -to $outputs] {
     if {![llength $patterns]} {
       continue
@@ -43,8 +47,16 @@ proc group_figures {inputs outputs} {
       foreach path_end [find_timing_paths $direction $ports -path_delay $path_delay \
                           -group_path_count $count -endpoint_path_count 1] {
         set slack [ps [$path_end slack]]
-        if {[dict get $figures $figure] eq "-" || $slack < [dict get $figures $figure]} {
-          dict set figures $figure $slack
+        set key $figure
+        set clock [$path_end target_clk]
+        if {$clock ne "NULL" && [get_name $clock] eq $excluded_clock} {
+          set key "excluded $figure"
+        }
+        if {[dict get $figures $key] eq "-" || $slack < [dict get $figures $key]} {
+          dict set figures $key $slack
+        }
+        if {$key ne $figure} {
+          continue
         }
         if {$direction eq "-to" && $path_delay eq "max"} {
           set arrival [ps [$path_end data_arrival_time]]
@@ -61,9 +73,9 @@ proc group_figures {inputs outputs} {
 if {![info exists ::env(MODEL)]} {
   # flat block on its extracted parasitics
 
-  # The model is written from an ideal drive on every input, and at the chip
-  # the block's clock pins are driven by the chip's own tree, so the clock
-  # ports keep no driving cell here. The data inputs keep theirs.
+  # At the chip the block's clock pins are driven by the chip's own tree, so
+  # the clock ports keep no driving cell here, as in the hand-off. The data
+  # inputs keep theirs.
   rename set_driving_cell set_driving_cell_of_sdc
   proc set_driving_cell {args} {
     set clock_ports {}
@@ -147,7 +159,7 @@ if {![info exists ::env(MODEL)]} {
 
   set channel [open $folder/flat_${mode}_$corner.figures w]
   foreach {group inputs outputs} $groups {
-    set figures [group_figures $inputs $outputs]
+    set figures [group_figures $inputs $outputs [expr {[dict exists $excluded $group] ? [dict get $excluded $group] : ""}]]
     puts $channel [list $group $figures]
     puts "flat $mode $corner $group: $figures"
   }
@@ -166,12 +178,21 @@ switch $corner {
   fast { set libraries $::env(FAST_LIB_FILES) }
   default { fail "TIMING_CORNER is '$corner', not slow or fast" }
 }
-foreach file [concat $libraries [list $::env(MODEL)]] {
+if {![info exists ::env(MODEL_MIN)]} {
+  fail "MODEL_MIN is not set"
+}
+foreach file [concat $libraries [list $::env(MODEL) $::env(MODEL_MIN)]] {
   if {![file exists $file]} {
     fail "no file $file"
   }
+}
+foreach file $libraries {
   read_liberty $file
 }
+
+# the max model serves the late analysis and the min model the early one, as at the chip
+read_liberty -max $::env(MODEL)
+read_liberty -min $::env(MODEL_MIN)
 set cell [sta::find_liberty_cell bcdr]
 if {$cell eq "NULL"} {
   fail "$::env(MODEL) holds no cell bcdr"
@@ -212,6 +233,10 @@ foreach file [list $top_sdc $flat_figures] {
 }
 read_sdc $top_sdc
 
+# the models carry the block's derates
+set_timing_derate -cell_delay -early 1.0 [get_lib_cells */bcdr]
+set_timing_derate -cell_delay -late 1.0 [get_lib_cells */bcdr]
+
 set channel [open $flat_figures]
 set flat [dict create]
 foreach line [split [string trim [read $channel]] "\n"] {
@@ -223,7 +248,8 @@ set worst 0.0
 set misses 0
 set compared 0
 foreach {group inputs outputs} $groups {
-  set figures [group_figures $inputs $outputs]
+  set excluded_clock [expr {[dict exists $excluded $group] ? [dict get $excluded $group] : ""}]
+  set figures [group_figures $inputs $outputs $excluded_clock]
   if {![dict exists $flat $group]} {
     fail "no flat figures for $group"
   }
@@ -250,6 +276,24 @@ foreach {group inputs outputs} $groups {
     append line [format "  %s model %.1f flat %.1f diff %+.1f%s" $label $model $reference $difference $over]
   }
   puts $line
+
+  # the excluded pair, shown and not compared
+  set line [format "%-6s %-5s %-24s" $mode $corner "$group to $excluded_clock"]
+  set shown 0
+  foreach {figure label} {"excluded setup" setup "excluded hold" hold} {
+    set model [dict get $figures $figure]
+    set reference [dict get $flat $group $figure]
+    if {$model ne "-" && $reference ne "-"} {
+      append line [format "  %s model %.1f flat %.1f diff %+.1f" $label $model $reference [expr {$model - $reference}]]
+      incr shown
+    } elseif {$model ne "-" || $reference ne "-"} {
+      append line "  $label model $model flat $reference"
+      incr shown
+    }
+  }
+  if {$shown} {
+    puts "$line  excluded"
+  }
 }
 set verdict [expr {$misses == 0 && $compared > 0 ? "PASS" : "FAIL"}]
 puts [format "%s %s: %d figures, %d over %.0f ps, worst difference %.1f ps: %s" \

@@ -20,7 +20,8 @@ rename set_driving_cell_now set_driving_cell
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
-# The fast model is written with the slow corner loaded too, which gives it
-# the slow clock-to-output.
+# The fast models are written with the slow corner loaded too, which gives
+# them the slow clock-to-output.
 write_timing_model -scene fast -library_name bcdr_func_fast -cell_name bcdr $::env(MODEL)
-puts "both corners: fast model written to $::env(MODEL)"
+write_timing_model -scene fast -library_name bcdr_func_fast_min -cell_name bcdr $::env(MODEL_MIN)
+puts "both corners: fast models written to $::env(MODEL) and $::env(MODEL_MIN)"

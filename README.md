@@ -77,7 +77,8 @@ Icarus Verilog, KLayout (for the layout picture) and Python 3 with NumPy.
     bash .ci/run
 
 runs `make ci`: the case files are regenerated and compared, `signoff run signoff/bcdr.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its
+lock,design,bench,coverage,mutants`, the four-state reset simulation, the clock-gate test and its run on the
+drain-count mutant, which must fail, the synchronizer skew test, the flow through global placement with its
 constraint, floorplan and scan checks and `signoff run --early` on the placed database, and
 `make measure-selftest`, in which each of the project's own layout scripts must fail on a bad input.
 
@@ -90,11 +91,14 @@ constraint, floorplan and scan checks and `signoff run --early` on the placed da
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make cts`, `make route` | clock tree with the SRAM clock plan and repair, global and detailed routing |
 | `make final` (`make eco`) | the two ECO rounds on the routed database (clock, then timing), fill, final report and GDS, in the flow variant eco |
-| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml`, `make measure`, `make measure-selftest-routed` and `make handoff` |
-| `make measure` | loop slack at SS and FF, Vt mix, utilization, insertion delay, port-register and SRAM clock figures, scan shift on the final netlist, reset simulation |
+| `make signoff` | every stage from nothing, then `signoff run signoff/bcdr.toml`, `make measure`, `make measure-selftest-routed`, `make handoff`, `make model-check` and `make lef-check` |
+| `make measure` | loop slack at SS and FF, Vt mix, utilization, insertion delay, port-register and SRAM clock figures, the worst paths of each mode and corner, scan_en timing, scan shift on the final netlist, reset simulation |
 | `make measure-selftest` | each own script on a bad input |
-| `make measure-selftest-routed` | the loop slack on a copy of the final layout with one net's wires removed, which must fail |
-| `make handoff` | hand-off views in build/handoff: GDS, netlist, LEF, SDC, SPEF, Liberty at SS and FF |
+| `make measure-selftest-routed` | loop slack and worst paths on a copy of the final layout with one net's wires removed, and the scan_en timing with one SE pin cut, which must fail |
+| `make clock-gates`, `make clock-gates-selftest` | clock-gate enables against the specification's table on every bench case, and the same on the drain-count mutant, which must fail |
+| `make sync-latency` | ring accesses under resets with every synchronizer at 2 or 3 cycles at random |
+| `make handoff` | hand-off views in build/handoff: GDS, netlist, LEF, SDC and SPEF, Liberty at SS and FF for func and shift |
+| `make model-check`, `make lef-check` | each Liberty model against the flat block, and the LEF against the pin plan; each has a `-selftest` target on a bad view |
 | `make picture`, `make picture-final` | placement and routed-layout pictures |
 | `make power-sources` | the IR-drop feed points (signoff/bcdr.power.toml) from the power grid |
 

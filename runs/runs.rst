@@ -25,4 +25,5 @@ r10 r09 layout, timing round     ECO, sign-off     +3.9    0         +7.4   0   
 r10 d06d75f, clean checkout      GDS, sign-off     +6.4    0         +8.0   0        0     10,312    r10_release
 r11 48be8a0, ECO on r10's route  GDS, SIGNOFF PASS +6.3    0         +6.0   0        0     10,314    r11_signoff_pass
 r12 c59decb, clean checkout      GDS, SIGNOFF PASS +12.0   0         +4.4   0        0     10,313    r12_clean_signoff
+r13 e810d2c, clean checkout      GDS, sign-off     +6.5    0         +4.6   0        0     10,305    r13_response_fix
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

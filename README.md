@@ -7,46 +7,53 @@ symbols per cycle to the equalizer. Each ONU's loop state is kept in SRAM betwee
 from where that ONU ended, or from its ranging baseline. The block is one flat ASAP7 macro, top module `bcdr`,
 clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, full scan and clock gating.
 
-<img src="runs/img/r11_final_small.png" alt="bcdr routed, run r11" width="420">
+<img src="runs/img/r13_final_small.png" alt="bcdr routed, run r13" width="420">
 
-The routed block of run r11: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
+The routed block of run r13: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
 
-**Status: SIGNOFF PASS on the layout of run r11.** `signoff run signoff/bcdr.toml` passed every check in both
-modes at SS, TT and FF, and the project's own scripts passed on the same layout (loop slack, Vt mix, clock
-report, scan shift, reset simulation). Run r11 is the ECO stage of the current flow rerun on the routed database
-of run r10, which was a `make signoff` from a clean checkout; a whole `make signoff` from a clean checkout of
-the final commit was not run, and runs/r11_signoff_pass.rst says exactly what was. The margins are small (6.3 ps
-of setup at SS, 6.0 ps of hold at FF, port skew 4.0 ps under its limit), and every timing figure through an SRAM
-rests on the SRAMs' typical-only view and is an estimate. signoff/pending is empty. The RTL and the outline are
+**Status: not signed off on the current RTL.** Run r13, `make signoff` from a clean checkout of e810d2c, failed
+sign-off on slew: one net of 84 loads, whose wires the ECO timing round laid anew, reaches 0.368 ns at SS on 50
+of them against the limit of 0.32 ns. The own clock report also failed on the loop-state SRAM, whose clock leads
+the register mean by 53.4 ps against the window of 30 to 50 ps. Both stand in signoff/pending, and every other
+check of the command and every other own script passed on that layout (setup +6.5 ps at SS, hold +4.6 ps at
+FF). Run r12, the same flow from a clean checkout of c59decb, gave SIGNOFF PASS with the lock and goals applied
+and every own script passing, but for the RTL before the fix of the register file's response: there, a core
+reset in a window of about 20 ns after a ring access completed made the ring answer it with status 00 and data
+0 (design review, D4). The margins are small (6.5 ps of setup at SS, 4.6 ps of hold at FF), and every timing
+figure through an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and the outline are
 frozen (specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | +6.3 ps (func), +716.0 ps (shift) | r11 |
-| Hold, FF | >= 0 | +6.0 ps (func and shift); +11.1 ps at TT | r11 |
-| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +154.3 / +511.1 ps, hold +86.3 / +39.8 ps, preload +385.3 / +638.3 ps | r11 |
-| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r11 |
-| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r11 |
-| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r11 |
-| Port skew | limit of the sign-off clocks check (47.05 ps) | 43.1 ps | r11 |
-| Clock slew | 60 ps | 36.2 ps | r11 |
-| Size | about 50,000 cells | 52,485 logic cells, 58,117 placed cells | r11 |
-| Outline | about 1.4:1, 54% start | die 161.274 x 116.385 um, core 156.924 x 112.05 um (1.40:1), 54.1% | r06 |
-| Utilization | at most 65% (own limit) | 59.0% | r11 |
-| Layers | M1 to M7 | routed on M2 to M7, 62 um on M7, nothing on M8 or M9 | r11 |
-| SLVT share | <= 25% of cells | 0.47% | r11 |
-| Static IR drop | <= 2.5% per rail | 1.29% (9.0 mV) | r11 |
-| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 43.9 to 45.3 ps | r11 |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r11 |
-| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r11 |
-| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r11 |
+| Core clock, SS | 941 ps, setup slack >= 0 | +6.5 ps (func), +736.8 ps (shift) | r13 |
+| Hold, FF | >= 0 | +4.6 ps (func and shift); +12.0 ps at TT | r13 |
+| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +133.5 / +496.6 ps, hold +91.5 / +39.5 ps, preload +395.2 / +646.0 ps | r13 |
+| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r13 |
+| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r13 |
+| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r13 |
+| Port skew | limit of the sign-off clocks check (47.05 ps) | 24.9 ps | r13 |
+| Clock slew | 60 ps | 29.5 ps | r13 |
+| Data slew | 320 ps (Liberty) | **368 ps on 50 loads of one net: missed** | r13 |
+| Size | about 50,000 cells | 52,326 logic cells, 58,017 placed cells | r13 |
+| Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r13 |
+| Utilization | at most 65% (own limit) | 59.0% | r13 |
+| Layers | M1 to M7 | routed on M2 to M7, 39 um on M7, nothing on M8 or M9 | r13 |
+| SLVT share | <= 25% of cells | 0.52% | r13 |
+| Static IR drop | <= 2.5% per rail | 1.75% (12.2 mV) on VDD, 1.03% on VSS | r13 |
+| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 31.2 to 53.4 ps: **loop-state SRAM missed** | r13 |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r13 |
+| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r13 |
+| Scan enable | timed on the final layout (neither mode times it) | settles 262.3 ps before a clk edge, holds 223.1 ps after one, at SS | r13 |
+| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r13 |
+| Ring handshake under resets | no duplicated, invented or lost access | 16 of 16 runs pass with every synchronizer at 2 or 3 cycles at random | e810d2c |
+| Clock gates | closed in an idle block (specification, Clocking) | every bench case passes; the drain-count mutant fails all 11 | e810d2c |
 | Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | bench |
 | Hand-over | <= 4 cycles | 4 | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bench |
 | Coverage | 90% lines and branches | 97.84% lines, 94.77% branches | bench |
-| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs | r11 |
+| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs, 0.59 mW leakage | r13 |
 
 Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit
 that last changed rtl/ or tests/cases/. Layout figures come from the run records in runs/, signed-off figures from

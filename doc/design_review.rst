@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, and every fault below was shown by
-a failing case. A second reading of the fixed plan found six more (D1 to D6). Each fault, its fix and the test or run that covers it are listed below. The bench
+a failing case. A second reading of the fixed plan found six more (D1 to D6), and a mutant that survived the
+bench found M1. Each fault, its fix and the test or run that covers it are listed below. The bench
 case names are those of tests/cases.
 
 === ====================================================== ======== ================================================== ======================================
@@ -49,6 +50,8 @@ D5  A missing frame pulse moves a frame by half a cycle    serious  a missing pu
                                                                     half-cycle phase
 D6  An asynchronous reset assertion reaches synchronous    serious  reset_sync synchronizes assertion too and is the   both_resets, every reset case;
     logic at an arbitrary time                                      only reset of its domain; output gates use it      four-state reset simulation
+M1  A clock gate that stays open for ever changes no port, minor    the specification's table of when each enable      clock_gates (``make clock-gates``),
+    so no bench case sees it (surviving mutant)                     must be low in an idle block                       and its run on the mutant
 === ====================================================== ======== ================================================== ======================================
 
 Two budget figures were found within limits and are watched rather than fixed: the local density of the lane

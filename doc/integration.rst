@@ -13,7 +13,28 @@ until its toggle has been seen. Both resets are active low and are synchronized 
 and release alike, so the chip may drive them from any source. ``rst_n`` must stay low for at least 64 ``clk``
 cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with both clocks running. A reset of one domain
 leaves the other running, and while the core is in reset the ring node answers every request for the core with
-status 01.
+status 01. An access that the core completed just before its reset may still be answered with status 00 and its
+data, when the ring acts before it sees the reset. A write answered with status 01 may have taken effect, so
+the requester reads the register back.
+
+The clock insertion delay inside the block, from the clock port to the register clock pins, is part of every
+arc of the timing models. On the layout of run r13:
+
+============ ======== ============================== ==================================================
+Clock        Corner   Registers: mean (min to max)   Port registers against the mean, worst group
+============ ======== ============================== ==================================================
+``clk``      SS       283.1 ps (250.3 to 324.3 ps)   +26.7 ps (equalizer), -16.3 to +20.0 ps others
+``clk``      FF       163.5 ps (141.5 to 190.1 ps)   +20.7 ps (equalizer), +6.7 to +14.7 ps others
+``ring_clk`` SS       94.1 ps (91.9 to 95.9 ps)      +1.8 ps
+``ring_clk`` FF       53.1 ps (51.0 to 55.0 ps)      +1.9 ps
+============ ======== ============================== ==================================================
+
+The port budgets below count from the mean, so a chip that balances its clock to the block's ports takes the
+mean as the block's latency. The four SRAMs are clocked 31 to 53 ps ahead of the mean at SS.
+
+Each of the eight instances takes its ring address from ``ring_node_id``, a static 3-bit input that the chip
+ties to a distinct value from 0 to 7. A node forwards every packet that is not addressed to it, so the
+addresses may follow any order around the ring.
 
 Port timing
 -----------
@@ -41,13 +62,33 @@ In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) the reset pins bypass the syn
 at 100 MHz: chains 0 to 7 in ``clk`` from ``scan_in[7:0]`` to ``scan_out[7:0]``, chain 8 in ``ring_clk`` from
 ``scan_in[8]`` to ``scan_out[8]``. The scan flops have only an inverting output, so each chain inverts between
 flops. ``scan_en`` is also the test enable of every clock gate. In functional mode both scan pins must be 0.
+A capture cycle holds ``scan_mode`` at 1 and ``scan_en`` at 0.
+
+Neither mode of the sign-off times ``scan_en``, since each holds it constant. ``make scan-enable`` times its
+tree on the final layout with ``scan_en`` changing at the clock edge of the port. On the layout of run r13 it
+reaches all 5,676 scan flop and 38 clock-gate SE pins, at the latest 340.2 ps after the edge at SS, with a worst
+slew of 232.7 ps. The tester must therefore change ``scan_en`` at least 262.3 ps before the next ``clk`` edge
+at the port, capture or shift, and at least 223.1 ps after the edge before it (180.8 and 119.5 ps at FF). For
+``ring_clk`` it must change at least 244.1 ps before the next edge and may change at the edge itself.
 
 Power and layers
 ----------------
 
-The block uses M1 to M7. Its supply pins are the VDD and VSS straps on M7, and M8 and M9 above the block are
-left to the chip's grid, whose M8 straps must cross the M7 straps to feed them. The SRAM views are FakeRAM
-models with a typical corner only, so every timing figure through an SRAM is an estimate.
+The block uses M1 to M7, and its abstract blocks M1 to M7 over the whole outline, so the chip places nothing
+over the block and routes across it only on M8 and M9. The signal pins lie on the west (``adc_``), east
+(``eq_``) and south edges (all others), on M4 and M5. The supply pins are the vertical M7 straps, 0.544 um wide:
+14 VDD straps at x = 10.26 + 10.8k um (k = 0 to 13) and 15 VSS straps at x = 4.86 + 10.8k um (k = 0 to 14),
+from the die's lower left corner, each running the height of the core. The chip's horizontal M8 straps must
+cross them. The static drop of the block was analysed with M8 straps at a 21.6 um pitch, VDD at y = 12.96 +
+21.6k um and VSS at y = 23.76 + 21.6k um, feeding 70 VDD and 75 VSS points (Floorplan and power, section Power
+grid): 1.75% on VDD and 1.03% on VSS in run r13. A chip grid with fewer crossings raises the drop.
+
+On the bench workload the block draws 38.3 mW at TT (run r13), 24.0 mW of it in the four SRAMs, 3.7 mW in the
+clock network and 0.59 mW of leakage, all at TT. Leakage at SS was not analysed.
+
+The SRAM views are FakeRAM models with a typical corner only. The flow and the sign-off time them at every
+corner with those typical delays and a derate of 10%, so every timing figure through an SRAM, in the block's
+reports and in its Liberty models, is an estimate that a characterised SRAM must confirm.
 
 Hand-off views
 --------------

@@ -1,5 +1,5 @@
 r12: make signoff from a clean checkout, SIGNOFF PASS with the lock applied
-=========================================================================
+===========================================================================
 
 Run r12 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of c59decb, placed beside the project's
 checkout so that the locked limits are found, with build/ a link to an empty folder. c59decb holds the locked

@@ -86,14 +86,14 @@ freeze leaves as it is.
 Paths that start or end at an SRAM pin rest on the SRAMs' typical-only view with a 10% derate and are
 estimates:
 
-============ ==================================================================== ==========
-Corner       Worst path through an SRAM pin                                       Slack
-============ ==================================================================== ==========
-SS, setup    u_state_manager.loop_write to u_loop_state.u_macro/we_in, 3 cells    +471.0 ps
-SS, hold     u_grant_queue.write_data[55] to u_bank1.u_macro/wd_in[55], 3 cells  +55.1 ps
-FF, setup    u_state_manager.loop_write to u_loop_state.u_macro/we_in             +638.2 ps
-FF, hold     u_state_manager.baseline_data[1] to u_baseline.u_macro/wd_in[1]     +5.7 ps
-============ ==================================================================== ==========
+========= ================================================================== =========
+Corner    Worst path through an SRAM pin                                     Slack
+========= ================================================================== =========
+SS, setup u_state_manager.loop_write to u_loop_state.u_macro/we_in, 3 cells  +471.0 ps
+SS, hold  u_grant_queue.write_data[55] to u_bank1.u_macro/wd_in[55], 3 cells +55.1 ps
+FF, setup u_state_manager.loop_write to u_loop_state.u_macro/we_in           +638.2 ps
+FF, hold  u_state_manager.baseline_data[1] to u_baseline.u_macro/wd_in[1]    +5.7 ps
+========= ================================================================== =========
 
 Scan enable
 -----------

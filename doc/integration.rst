@@ -122,8 +122,7 @@ clock-to-output tables. Both carry the derates of the block's constraints, 5% on
 SRAMs, so the chip must set a derate of 1.0 on the block's instance.
 
 The clock ports are taken as ideal, so the chip's clock driver is counted once, at the chip level, and the clock
-insertion delay inside the block is part of every arc (175 to 300 ps at SS and 104 to 194 ps at FF on the layout
-of run r11). The data inputs are timed with the slew of the BUFx2_ASAP7_75t_R driver of the constraints but
+insertion delay inside the block is part of every arc (see "Clocks and resets"). The data inputs are timed with the slew of the BUFx2_ASAP7_75t_R driver of the constraints but
 without its delay, which the chip counts itself. Without that slew the inputs came out up to 4 ps optimistic.
 The shift models leave ``scan_en`` free, because held at 1 it would have no arcs, and chip-level scan timing
 needs its setup and hold towards the scan flops and clock gates. The chip's shift constraints hold it as they
@@ -151,16 +150,18 @@ hold slack and the latest clock-to-output of the model must lie within 3 ps of t
 model-check-selftest`` writes the fast functional models once more from a session with both corners loaded, and
 the check must fail on them.
 
-On the layout of run r11 the check passes in every corner and mode. The worst differences, model minus flat, are:
+The check passes in every corner and mode on the layout of run r13, with the hand-off of the current flow
+(run afterwards on that layout), and did so on the layout of run r11. The worst differences, model minus flat,
+are:
 
-=============== ================ ================ ================ ================ ================
-Mode, corner    Input setup      Input hold       Output setup     Output hold      Clock-to-output
-=============== ================ ================ ================ ================ ================
-func, SS        +0.2 ps          +0.4 ps          0.0 ps           0.0 ps           0.0 ps
-func, FF        +0.2 ps          +0.2 ps          0.0 ps           0.0 ps           0.0 ps
-shift, SS       +0.6 ps          +0.6 ps          0.0 ps           0.0 ps           0.0 ps
-shift, FF       +0.7 ps          +0.2 ps          0.0 ps           0.0 ps           0.0 ps
-=============== ================ ================ ================ ================ ================
+=============== ============ ================ ================ ================ ================ ================
+Mode, corner    Layout       Input setup      Input hold       Output setup     Output hold      Clock-to-output
+=============== ============ ================ ================ ================ ================ ================
+func, SS        r13 / r11    +0.2 / +0.2 ps   +0.4 / +0.4 ps   0.0 ps           0.0 ps           0.0 ps
+func, FF        r13 / r11    +0.1 / +0.2 ps   +0.1 / +0.2 ps   0.0 ps           0.0 ps           0.0 ps
+shift, SS       r13 / r11    +1.2 / +0.6 ps   +0.8 / +0.6 ps   0.0 ps           0.0 ps           0.0 ps
+shift, FF       r13 / r11    +1.1 / +0.7 ps   +0.3 / +0.2 ps   0.0 ps           0.0 ps           0.0 ps
+=============== ============ ================ ================ ================ ================ ================
 
 A positive difference means that the model is optimistic. At the outputs the models agree by construction at the
 10 fF of the constraints. With 5 and 25 fF on every output, the functional SS models came within 1.4 and 3.9 ps
@@ -172,7 +173,7 @@ carries 8.5 fF) and 0.7 ps on a group.
 The paths from ``scan_en`` into the ``ring_clk`` flops of chain 8 are shown and not compared. They fall under
 the 941 ps crossing bound of the shift constraints, whose -ignore_clock_latency leaves out the block's
 ``ring_clk`` latency, while a Liberty setup arc is taken against the clock pin and keeps it. The model is
-therefore 56 ps optimistic there at SS and 36 ps at FF. Both show about -4.5 ns of setup slack, and the
+therefore 56 ps optimistic there at SS and 36 ps at FF (r13 and r11 alike). Both show about -4.5 ns of setup slack, and the
 scan-enable measurement gives the timing of ``scan_en``.
 
 ``make lef-check`` holds the abstract to the pin plan: every ``adc_`` pin on the west edge and every ``eq_`` pin

@@ -45,8 +45,13 @@ The own scripts, on the same layout::
 The clock round moved the loop-state SRAM's chain up one level, since its lead of 23.0 ps was under the window;
 routing again put it at 71.9 ps. The timing round then put a BUFx2, the slowest trim it offers, in front of the
 chain for 49.6 ps, and routing once more left 53.4 ps. The hand-off of e810d2c failed its model check as at
-d1e96e8 (inputs up to 23.4 ps optimistic); the hand-off of bd93655, run afterwards on this layout, is given in
-the integration notes.
+d1e96e8 (inputs up to 23.4 ps optimistic). The hand-off of bd93655 was then run on this layout in the same
+tree (``make handoff model-check lef-check``; the stamps kept every stage)::
+
+  model check: 4 of 4 corners and modes within 3 ps of the flat block: PASS
+  lef check: 444 signal pins on their edges and layers, 0 faults: PASS
+
+Its worst difference is 1.2 ps, on scan_in in shift at SS (integration notes, section Model check).
 
 Worst paths
 -----------

@@ -13,7 +13,8 @@ from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-CELLS = ["ICGx1_ASAP7_75t_L.v", "fakeram_256x64.v"]
+# the four-state clock gate of the reset simulation serves here too
+CELLS = [os.path.join(ROOT, "tests", "reset_x", "ICGx1_ASAP7_75t_L.v"), os.path.join(HERE, "fakeram_256x64.v")]
 BENCH = "sync_latency_tb.sv"
 MODELS = {
     "random": os.path.join(HERE, "sync_2ff.sv"),
@@ -43,7 +44,7 @@ def design_files(model):
             files.append(os.path.join(ROOT, name))
     if model not in files:
         return None
-    return [os.path.join(HERE, name) for name in CELLS] + files + [os.path.join(HERE, BENCH)]
+    return CELLS + files + [os.path.join(HERE, BENCH)]
 
 
 def build(simulator, sources, folder):

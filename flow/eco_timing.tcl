@@ -5,6 +5,7 @@ read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_moves.tcl]
@@ -108,6 +109,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# The trim buffers of an SRAM clock take the sizes whose lead lies nearest
+# 40 ps; returns the buffers with their masters, then that lead.
+proc best_trim {name trims} {
+  set masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+  set choices {{}}
+  foreach trim $trims {
+    set longer {}
+    foreach choice $choices {
+      foreach master $masters {
+        lappend longer [concat $choice [list $master]]
+      }
+    }
+    set choices $longer
+  }
+  set mean [register_mean]
+  set best ""
+  foreach choice $choices {
+    foreach trim $trims master $choice {
+      $trim swapMaster [[ord::get_db] findMaster $master]
+    }
+    set lead [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    if {$best eq "" || abs($lead - 40.0) < abs([lindex $best 1] - 40.0)} {
+      set best [list $choice $lead]
+    }
+  }
+  set result {}
+  foreach trim $trims master [lindex $best 0] {
+    $trim swapMaster [[ord::get_db] findMaster $master]
+    lappend result "[$trim getName] $master"
+  }
+  return [concat $result [list [lindex $best 1]]]
+}
+
 proc report_clock_spread {title} {
   set mean [register_mean]
   set latest 0.0
@@ -152,19 +186,22 @@ foreach inst [$block getInsts] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim_net
   set trim [[[[$head findITerm A] getNet] getFirstOutput] getInst]
-  set best ""
-  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-    $trim swapMaster [[ord::get_db] findMaster $master]
-    set delay [expr {[get_property [get_pins [$trim getName]/Y] arrival_max_rise]
-                     - [get_property [get_pins [$trim getName]/A] arrival_max_rise]}]
-    if {$best eq "" || abs($lead - $delay - 40.0) < abs($lead - [lindex $best 1] - 40.0)} {
-      set best [list $master $delay]
-    }
+  set best [best_trim $name [list $trim]]
+
+  # One trim buffer takes at most about 22 ps. A lead of 71.9 ps needed 32 and
+  # ended at 53.4 ps once routed (run r13), so a second buffer goes in front
+  # when the first leaves the lead over 45 ps.
+  if {[lindex $best end] > 45.0} {
+    lassign [[$trim findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] -load_pins [get_pins [$trim getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim_net
+    set first [[[[$trim findITerm A] getNet] getFirstOutput] getInst]
+    set best [best_trim $name [list $first $trim]]
   }
-  $trim swapMaster [[ord::get_db] findMaster [lindex $best 0]]
   incr clock_changes
-  puts [format "%s/clk: %.1f ps ahead of the mean, %s %s in front of its clock buffers takes %.1f ps" \
-    $name $lead [$trim getName] [lindex $best 0] [lindex $best 1]]
+  puts [format "%s/clk: %.1f ps ahead of the mean, %s in front of its clock buffers, %.1f ps ahead now" \
+    $name $lead [join [lrange $best 0 end-1] ", "] [lindex $best end]]
 }
 puts "clock changes: $clock_changes"
 
@@ -230,6 +267,34 @@ if {!$added && !$clock_changes} {
   global_connect
   global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+
+  # Slew and capacitance on the new global routes, which nothing after this
+  # route repairs: a net of 84 loads reached 368 ps on its routed wires in run
+  # r13, and 354 ps on its global route.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design_helper
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "repair after the new global route: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing_repair.rpt
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_timing.log \

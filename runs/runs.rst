@@ -26,4 +26,6 @@ r10 d06d75f, clean checkout      GDS, sign-off     +6.4    0         +8.0   0   
 r11 48be8a0, ECO on r10's route  GDS, SIGNOFF PASS +6.3    0         +6.0   0        0     10,314    r11_signoff_pass
 r12 c59decb, clean checkout      GDS, SIGNOFF PASS +12.0   0         +4.4   0        0     10,313    r12_clean_signoff
 r13 e810d2c, clean checkout      GDS, sign-off     +6.5    0         +4.6   0        0     10,305    r13_response_fix
+r14 trial: timing round of the   GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r14_trial_eco_repair
+    next commit on r13's route
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

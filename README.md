@@ -16,7 +16,9 @@ sign-off on slew: one net of 84 loads, whose wires the ECO timing round laid ane
 of them against the limit of 0.32 ns. The own clock report also failed on the loop-state SRAM, whose clock leads
 the register mean by 53.4 ps against the window of 30 to 50 ps. Both stand in signoff/pending, and every other
 check of the command and every other own script passed on that layout (setup +6.5 ps at SS, hold +4.6 ps at
-FF). Run r12, the same flow from a clean checkout of c59decb, gave SIGNOFF PASS with the lock and goals applied
+FF). The timing round now repairs slew on its new global route and trims an SRAM clock in two stages; rerun on
+r13's route (the r14 trial, not a clean run) it gave SIGNOFF PASS and every own script passed, with setup
++3.6 ps at SS and hold +5.1 ps at FF. A clean `make signoff` of the current commit has not been run. Run r12, the same flow from a clean checkout of c59decb, gave SIGNOFF PASS with the lock and goals applied
 and every own script passing, but for the RTL before the fix of the register file's response: there, a core
 reset in a window of about 20 ns after a ring access completed made the ring answer it with status 00 and data
 0 (design review, D4). The margins are small (6.5 ps of setup at SS, 4.6 ps of hold at FF), and every timing

@@ -12,18 +12,19 @@ clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, ful
 The routed block of run r13: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
 
 **Status: not signed off on the current RTL.** Run r13, `make signoff` from a clean checkout of e810d2c, failed
-sign-off on slew: one net of 84 loads, whose wires the ECO timing round laid anew, reaches 0.368 ns at SS on 50
-of them against the limit of 0.32 ns. The own clock report also failed on the loop-state SRAM, whose clock leads
-the register mean by 53.4 ps against the window of 30 to 50 ps. Both stand in signoff/pending, and every other
-check of the command and every other own script passed on that layout (setup +6.5 ps at SS, hold +4.6 ps at
-FF). The timing round now repairs slew on its new global route and trims an SRAM clock in two stages; rerun on
-r13's route (the r14 trial, not a clean run) it gave SIGNOFF PASS and every own script passed, with setup
-+3.6 ps at SS and hold +5.1 ps at FF. A clean `make signoff` of the current commit has not been run. Run r12, the same flow from a clean checkout of c59decb, gave SIGNOFF PASS with the lock and goals applied
-and every own script passing, but for the RTL before the fix of the register file's response: there, a core
-reset in a window of about 20 ns after a ring access completed made the ring answer it with status 00 and data
-0 (design review, D4). The margins are small (6.5 ps of setup at SS, 4.6 ps of hold at FF), and every timing
-figure through an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and the outline are
-frozen (specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+sign-off on slew: one net of 84 loads, whose wires the ECO timing round laid anew, reaches 0.368 ns at SS on 50 of
+them against the limit of 0.32 ns. The own clock report also failed on the loop-state SRAM, whose clock leads the
+register mean by 53.4 ps against the window of 30 to 50 ps. Both stand in signoff/pending, and every other check
+of the command and every other own script passed on that layout (setup +6.5 ps at SS, hold +4.6 ps at FF). The
+timing round now repairs slew on its new global route and trims an SRAM clock in two stages; rerun on r13's route
+(the r14 trial, not a clean run) it gave SIGNOFF PASS and every own script passed, with setup +3.6 ps at SS and
+hold +5.1 ps at FF. A clean `make signoff` of the current commit has not been run. Run r12, the same flow from a
+clean checkout of c59decb, gave SIGNOFF PASS with the lock and goals applied and every own script passing, but for
+the RTL before the fix of the register file's response: there, a core reset in a window of about 20 ns after a
+ring access completed made the ring answer it with status 00 and data 0 (design review, D4). The margins are small
+(6.5 ps of setup at SS, 4.6 ps of hold at FF), and every timing figure through an SRAM rests on the SRAMs'
+typical-only view and is an estimate. The RTL and the outline are frozen (specification, section RTL freeze): a
+die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 

@@ -74,8 +74,8 @@ sign-off configuration from the placed database.
 ====== ================ =============== ==================
 Rail   Worst drop       Average drop    Run
 ====== ================ =============== ==================
-VDD    12.2 mV (1.75%)  1.2 mV          r13
-VSS    7.2 mV (1.03%)   1.4 mV          r13
+VDD    12.2 mV (1.74%)  1.2 mV          r15
+VSS    7.2 mV (1.03%)   1.4 mV          r15
 ====== ================ =============== ==================
 
 Layout measurements

@@ -28,4 +28,6 @@ r12 c59decb, clean checkout      GDS, SIGNOFF PASS +12.0   0         +4.4   0   
 r13 e810d2c, clean checkout      GDS, sign-off     +6.5    0         +4.6   0        0     10,305    r13_response_fix
 r14 trial: timing round of the   GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r14_trial_eco_repair
     next commit on r13's route
+r15 4835bd2, clean checkout      GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r15_signoff_pass
+r16 4835bd2, --release           GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r16_release_rehearsal
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -7,56 +7,49 @@ symbols per cycle to the equalizer. Each ONU's loop state is kept in SRAM betwee
 from where that ONU ended, or from its ranging baseline. The block is one flat ASAP7 macro, top module `bcdr`,
 clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, full scan and clock gating.
 
-<img src="runs/img/r13_final_small.png" alt="bcdr routed, run r13" width="420">
+<img src="runs/img/r15_final_small.png" alt="bcdr routed, run r15" width="420">
 
-The routed block of run r13: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
+The routed block of run r15: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
 
-**Status: not signed off on the current RTL.** Run r13, `make signoff` from a clean checkout of e810d2c, failed
-sign-off on slew: one net of 84 loads, whose wires the ECO timing round laid anew, reaches 0.368 ns at SS on 50 of
-them against the limit of 0.32 ns. The own clock report also failed on the loop-state SRAM, whose clock leads the
-register mean by 53.4 ps against the window of 30 to 50 ps. Both stand in signoff/pending, and every other check
-of the command and every other own script passed on that layout (setup +6.5 ps at SS, hold +4.6 ps at FF). The
-timing round now repairs slew on its new global route and trims an SRAM clock in two stages; rerun on r13's route
-(the r14 trial, not a clean run) it gave SIGNOFF PASS and every own script passed, with setup +3.6 ps at SS and
-hold +5.1 ps at FF. A clean `make signoff` of the current commit has not been run. Run r12, the same flow from a
-clean checkout of c59decb, gave SIGNOFF PASS with the lock and goals applied and every own script passing, but for
-the RTL before the fix of the register file's response: there, a core reset in a window of about 20 ns after a
-ring access completed made the ring answer it with status 00 and data 0 (design review, D4). The margins are small
-(6.5 ps of setup at SS, 4.6 ps of hold at FF), and every timing figure through an SRAM rests on the SRAMs'
-typical-only view and is an estimate. The RTL and the outline are frozen (specification, section RTL freeze): a
-die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+**Status: signed off.** Run r15, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4835bd2 with the
+lock and goals applied, gave SIGNOFF PASS (28 checks passed, nothing pending), and every own script passed on
+the same layout, the hand-off views and their model and LEF checks included. Run r16, the same commit with
+`--release` in a second clean clone, built the same database bit for bit and passed as well, the record check
+included. The margins are small (3.6 ps of setup at SS, 5.1 ps of hold at FF), and every timing figure through
+an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen
+(specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | +6.5 ps (func), +736.8 ps (shift) | r13 |
-| Hold, FF | >= 0 | +4.6 ps (func and shift); +12.0 ps at TT | r13 |
-| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +133.5 / +496.6 ps, hold +91.5 / +39.5 ps, preload +395.2 / +646.0 ps | r13 |
-| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r13 |
-| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r13 |
-| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r13 |
-| Port skew | limit of the sign-off clocks check (47.05 ps) | 24.9 ps | r13 |
-| Clock slew | 60 ps | 29.5 ps | r13 |
-| Data slew | 320 ps (Liberty) | **368 ps on 50 loads of one net: missed** | r13 |
-| Size | about 50,000 cells | 52,326 logic cells, 58,017 placed cells | r13 |
-| Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r13 |
-| Utilization | at most 65% (own limit) | 59.0% | r13 |
-| Layers | M1 to M7 | routed on M2 to M7, 39 um on M7, nothing on M8 or M9 | r13 |
-| SLVT share | <= 25% of cells | 0.52% | r13 |
-| Static IR drop | <= 2.5% per rail | 1.75% (12.2 mV) on VDD, 1.03% on VSS | r13 |
-| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 31.2 to 53.4 ps: **loop-state SRAM missed** | r13 |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r13 |
-| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r13 |
-| Scan enable | timed on the final layout (neither mode times it) | settles 262.3 ps before a clk edge, holds 223.1 ps after one, at SS | r13 |
-| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r13 |
+| Core clock, SS | 941 ps, setup slack >= 0 | +3.6 ps (func), +734.5 ps (shift) | r15 |
+| Hold, FF | >= 0 | +5.1 ps (func and shift); +12.8 ps at TT | r15 |
+| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +139.2 / +499.8 ps, hold +91.8 / +39.4 ps, preload +398.1 / +646.6 ps | r15 |
+| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r15 |
+| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r15 |
+| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r15 |
+| Port skew | limit of the sign-off clocks check (47.05 ps) | 25.8 ps | r15 |
+| Clock slew | 60 ps | 28.8 ps | r15 |
+| Data slew | 320 ps (Liberty) | 299 ps | r15 |
+| Size | about 50,000 cells | 52,326 logic cells, 58,021 placed cells | r15 |
+| Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r15 |
+| Utilization | at most 65% (own limit) | 59.0% | r15 |
+| Layers | M1 to M7 | routed on M2 to M7, 43 um on M7, nothing on M8 or M9 | r15 |
+| SLVT share | <= 25% of cells | 0.52% | r15 |
+| Static IR drop | <= 2.5% per rail | 1.74% (12.2 mV) on VDD, 1.03% on VSS | r15 |
+| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 31.1 to 47.1 ps | r15 |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r15 |
+| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r15 |
+| Scan enable | timed on the final layout (neither mode times it) | settles 258.8 ps before a clk edge, holds 225.6 ps after one, at SS | r15 |
+| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r15 |
 | Ring handshake under resets | no duplicated, invented or lost access | 16 of 16 runs pass with every synchronizer at 2 or 3 cycles at random | e810d2c |
 | Clock gates | closed in an idle block (specification, Clocking) | every bench case passes; the drain-count mutant fails all 11 | e810d2c |
 | Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | bench |
 | Hand-over | <= 4 cycles | 4 | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bench |
 | Coverage | 90% lines and branches | 97.84% lines, 94.77% branches | bench |
-| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs, 0.59 mW leakage | r13 |
+| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs, 0.59 mW leakage, at TT | r15 |
 
 Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit
 that last changed rtl/ or tests/cases/. Layout figures come from the run records in runs/, signed-off figures from

@@ -55,7 +55,9 @@ M1  A clock gate that stays open for ever changes no port, minor    the specific
 === ====================================================== ======== ================================================== ======================================
 
 Two budget figures were found within limits and are watched rather than fixed: the local density of the lane
-band after scan and repair growth, and the write hold at the SRAM inputs at the fast corner.
+band after scan and repair growth, and the write hold at the SRAM inputs at the fast corner. In run r15 the
+latter is the block's worst hold, +5.1 ps at the baseline SRAM's write data at FF, an estimate on the SRAM's
+typical-only view.
 
 D4 rests on the three-cycle hold-off, which the bench exercises only with both synchronizers passing their
 signals in the same cycle, because RTL simulation has no synchronizer skew. The synchronizer test

@@ -1,5 +1,5 @@
 r15: make signoff of the repaired timing round, SIGNOFF PASS from a clean checkout
-=================================================================================
+==================================================================================
 
 Run r15 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 4835bd2 beside the project's checkout,
 with build/ a link to an empty folder and the pending list empty. 4835bd2 holds the RTL of e810d2c (run r13)

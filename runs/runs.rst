@@ -30,4 +30,5 @@ r14 trial: timing round of the   GDS, SIGNOFF PASS +3.6    0         +5.1   0   
     next commit on r13's route
 r15 4835bd2, clean checkout      GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r15_signoff_pass
 r16 4835bd2, --release           GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r16_release_rehearsal
+r17 4e9bc0b, --release (1.0)     GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r17_release
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

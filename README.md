@@ -12,12 +12,13 @@ clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, ful
 The routed block of run r15: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
 
 **Status: signed off.** Run r15, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4835bd2 with the
-lock and goals applied, gave SIGNOFF PASS (28 checks passed, nothing pending), and every own script passed on
-the same layout, the hand-off views and their model and LEF checks included. Run r16, the same commit with
-`--release` in a second clean clone, built the same database bit for bit and passed as well, the record check
-included. The margins are small (3.6 ps of setup at SS, 5.1 ps of hold at FF), and every timing figure through
-an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen
-(specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+lock and goals applied, gave SIGNOFF PASS (28 checks passed, nothing pending), and every own script passed on the
+same layout, the hand-off views and their model and LEF checks included. Run r17, `make signoff
+SIGNOFF_ARGS=--release` of 4e9bc0b (release 1.0, below), built the same database byte for byte and passed with
+nothing open and the record check against r15. The margins are small (3.6 ps of setup at SS, 5.1 ps of hold at FF),
+and every timing figure through an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and the
+outline are frozen (specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x
+112.05 um.
 
 ## Targets and results
 
@@ -54,6 +55,43 @@ an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and th
 Bench figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit
 that last changed rtl/ or tests/cases/. Layout figures come from the run records in runs/, signed-off figures from
 the whole `signoff run` of the run named.
+
+## Release 1.0
+
+Release 1.0 is commit 4e9bc0b. Run r17, `make signoff SIGNOFF_ARGS=--release` in a clean clone of that commit
+beside the project's checkout with an empty build folder, gave SIGNOFF PASS with nothing open and the record
+check against run r15's figures in runs/signoff.csv. Every own script passed, and `make handoff`, `make
+model-check` and `make lef-check` completed and passed on the same layout (runs/r17_release.rst). The targets
+table gives the figures of run r15, whose layout r17 built again byte for byte.
+
+Closed in this release:
+
+| Item | Where |
+|---|---|
+| Every target of the table above | runs r15 and r17 |
+| Hand-off views: GDS, LEF, netlist, SPEF, SDC of both modes, Liberty max and min at SS and FF for func and shift | `make handoff` |
+| Liberty models within 3 ps of the flat block for every port group, corner and mode; LEF pins and straps as planned | `make model-check`, `make lef-check` |
+| Accumulator loop slack at SS and FF, preload path included; back-to-back bursts at minimum guard | runs/r17_release.rst |
+| Integration notes: clocks, port arcs, power, straps and feed points, keep-outs, scan, resets, SRAM views, ring addresses | doc/integration.rst |
+
+Open, or resting on estimates:
+
+- Every timing figure through an SRAM rests on the typical-only FakeRAM view with a 10% derate and is an
+  estimate, among them the block's worst hold (+5.1 ps at FF, the baseline SRAM's write data) and the SRAM
+  clock leads. Power and IR drop assume 3 mW for each SRAM.
+- The margins are small: setup +3.6 ps at SS, hold +5.1 ps at FF.
+- The Liberty models' clock-to-output is exact at the 10 fF load of the constraints and up to 3.9 ps off at
+  25 fF. The model check compares port groups, and a single port can differ by up to 2 ps. The `scan_en` arcs
+  into the `ring_clk` flops are 56.5 ps optimistic at SS and are not compared.
+- The sign-off does not time the `scan_en` tree, since both modes hold it constant; `make scan-enable` measures
+  it.
+- Power is analysed at TT only, without glitch power; leakage at SS was not analysed.
+- The sign-off's DRC deck ran on 41 of the die's 204 windows. LVS traces the GDS's metal to the cells' pins,
+  since the kit has no LVS deck, and the SRAMs are black boxes in the GDS.
+- Equivalence is proven with `scan_en` at 0 only.
+- The drain-count mutant survives the sign-off's mutant check; the project's clock-gate test kills it.
+- The flow repeated exactly in r15, r16 and r17, but once (r11 to r12) the global router wrote one clock net's
+  guides in another order from identical input; the cause was not traced.
 
 ## Layout of the repository
 

@@ -81,17 +81,17 @@ Open, or resting on estimates:
   clock leads. Power and IR drop assume 3 mW for each SRAM.
 - The margins are small: setup +3.6 ps at SS, hold +5.1 ps at FF.
 - The Liberty models' clock-to-output is exact at the 10 fF load of the constraints and up to 3.9 ps off at
-  25 fF. The model check compares port groups, and a single port can differ by up to 2 ps. The `scan_en` arcs
+  25 fF (integration notes, section Model check). The model check compares port groups, and a single port can differ by up to 2 ps. The `scan_en` arcs
   into the `ring_clk` flops are 56.5 ps optimistic at SS and are not compared.
-- The sign-off does not time the `scan_en` tree, since both modes hold it constant; `make scan-enable` measures
+- The sign-off does not time the `scan_en` tree, since both modes hold it constant. `make scan-enable` measures
   it.
-- Power is analysed at TT only, without glitch power; leakage at SS was not analysed.
+- Power is analysed at TT only and without glitch power. Leakage at SS was not analysed.
 - The sign-off's DRC deck ran on 41 of the die's 204 windows. LVS traces the GDS's metal to the cells' pins,
   since the kit has no LVS deck, and the SRAMs are black boxes in the GDS.
 - Equivalence is proven with `scan_en` at 0 only.
-- The drain-count mutant survives the sign-off's mutant check; the project's clock-gate test kills it.
+- The drain-count mutant survives the sign-off's mutant check. The project's clock-gate test kills it.
 - The flow repeated exactly in r15, r16 and r17, but once (r11 to r12) the global router wrote one clock net's
-  guides in another order from identical input; the cause was not traced.
+  guides in another order from identical input. The cause was not traced.
 
 ## Layout of the repository
 

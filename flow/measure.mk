@@ -1,4 +1,4 @@
-.PHONY: measure measure-selftest measure-selftest-routed loop-slack vt-mix clock-report scan-shift reset-x worst-paths scan-enable
+.PHONY: measure measure-selftest measure-selftest-routed loop-slack lock-path vt-mix clock-report scan-shift reset-x worst-paths scan-enable
 
 # the project's own measurements on the final layout; a variant is measured
 # with MEASURE_RESULTS set to its results folder
@@ -9,6 +9,7 @@ MEASURE_NETLIST = $(MEASURE_RESULTS)/6_final.v
 MEASURE_SPEF =
 MEASURE_PARASITICS =
 MEASURE_CASE_SDC =
+MEASURE_RTL =
 MEASURE_SETTINGS = $(FLOW_WORK)/settings.tcl
 MEASURE_THREADS = 4
 MEASURE_CORNERS = slow fast
@@ -41,6 +42,19 @@ loop-slack: $(MEASURE_SETTINGS)
 	  TIMING_CORNER=$$corner DATABASE=$(MEASURE_DB) CASE_SDC=$(MEASURE_CASE_SDC) $(MEASURE_OPENROAD) flow/loop_slack.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(endpoints|  from|loop slack)' $$log; \
 	  tail -n 1 $$log | grep -q '^loop slack .*: PASS$$' || { echo "loop slack $$corner: FAIL, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# setup and hold from the lock counter to the report's lock register, the
+# path that the lock qualification ECO changes
+lock-path: $(MEASURE_SETTINGS)
+	@mkdir -p $(MEASURE)
+	@status=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  log=$(MEASURE)/lock_path_$$corner.log; \
+	  TIMING_CORNER=$$corner DATABASE=$(MEASURE_DB) $(MEASURE_OPENROAD) flow/lock_path.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(setup|hold|lock path)' $$log; \
+	  tail -n 1 $$log | grep -q '^lock path .*: PASS$$' || { echo "lock path $$corner: FAIL, see $$log"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -105,7 +119,7 @@ scan-shift:
 reset-x:
 	@mkdir -p $(MEASURE)
 	@log=$(MEASURE)/reset_x.log; \
-	python3 tests/reset_x/run.py --build $(MEASURE)/reset_x > $$log 2>&1; status=$$?; \
+	python3 tests/reset_x/run.py $(if $(MEASURE_RTL),--rtl $(MEASURE_RTL)) --build $(MEASURE)/reset_x > $$log 2>&1; status=$$?; \
 	grep -E '^(unknown|reset x)' $$log; \
 	tail -n 1 $$log | grep -q '^reset x: .*: PASS$$' && test $$status -eq 0 || { echo "reset x: FAIL, see $$log"; exit 1; }
 
@@ -171,6 +185,9 @@ measure-selftest-routed: $(MEASURE_SETTINGS)
 	@$(call expect_failure,$(SELFTEST_MAKE) worst-paths MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow MEASURE_MODES=func \
 	  MEASURE_DB=$(SELFTEST)/routed/wire_removed.odb,\
 	  $(SELFTEST)/routed/worst_paths.out,worst paths on a net without wires,^worst paths func slow: FAIL. [0-9]+ drivers without extracted parasitics$$)
+	@$(call expect_failure,$(SELFTEST_MAKE) lock-path MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow \
+	  MEASURE_DB=$(SELFTEST)/routed/wire_removed.odb,\
+	  $(SELFTEST)/routed/lock_path.out,lock path on a net without wires,^lock path slow: FAIL. [0-9]+ drivers without extracted parasitics$$)
 	@rm -f $(SELFTEST)/routed/wire_removed.odb
 	@openroad -no_splash -python tests/cases/measure/scan_enable_cut.py $(MEASURE_DB) $(SELFTEST)/routed/scan_enable_cut.odb
 	@$(call expect_failure,$(SELFTEST_MAKE) scan-enable MEASURE=$(SELFTEST)/routed MEASURE_CORNERS=slow \

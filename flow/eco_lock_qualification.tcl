@@ -83,10 +83,23 @@ if {$decode_loads < 2} {
 }
 
 # the new rule
-# A count of 16 or more is bit 4 or bit 5 set, a NAND of their QN outputs.
-set nand_master [[ord::get_db] findMaster NAND2x1_ASAP7_75t_L]
-set bit4 [lindex $counter_outputs 4]
-set bit5 [lindex $counter_outputs 5]
+# A count of 16 or more is bit 4 or bit 5 set. The OR takes the two bits from
+# the inverters of the decode rather than a NAND from the QN pins, because
+# the NAND path left 3.3 ps of hold at the fast corner and the inverter and
+# OR stages add some 15 ps to it.
+proc true_output {qn} {
+  foreach iterm [$qn getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "lock eco: no inverter reads [$qn getName]"
+}
+set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+set bit4 [true_output [lindex $counter_outputs 4]]
+set bit5 [true_output [lindex $counter_outputs 5]]
+puts "lock eco: counter bits 4 and 5 from [$bit4 getName] and [$bit5 getName]"
 
 # the place next to the load
 # Only fillers make room: the nearest run of fillers in one row as wide as the
@@ -99,7 +112,7 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [$decode_pin getAvgXY] found load_x load_y
-set width [$nand_master getWidth]
+set width [$or_master getWidth]
 set best ""
 dict for {y row} $fillers {
   set row [lsort -integer -index 0 $row]
@@ -126,7 +139,7 @@ dict for {y row} $fillers {
   }
 }
 if {$best eq ""} {
-  error "lock eco: no run of fillers holds [$nand_master getName]"
+  error "lock eco: no run of fillers holds [$or_master getName]"
 }
 lassign $best distance x y run
 set orient [[lindex $run 0] getOrient]
@@ -138,7 +151,7 @@ foreach filler $run {
 foreach filler $run {
   odb::dbInst_destroy $filler
 }
-set gate [odb::dbInst_create $block $nand_master eco_lock_qualifier]
+set gate [odb::dbInst_create $block $or_master eco_lock_qualifier]
 $gate setOrient $orient
 $gate setLocation $x $y
 $gate setPlacementStatus PLACED

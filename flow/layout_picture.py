@@ -6,7 +6,8 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
-routed = len(sys.argv) > 4 and sys.argv[4] == "routed"
+routed = len(sys.argv) > 4 and sys.argv[4] in ("routed", "close")
+close = len(sys.argv) > 5 and sys.argv[4] == "close"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -47,5 +48,16 @@ if routed:
         view.set_layer_properties(layer, properties)
         layer.next()
 
-view.zoom_fit()
+# a close view: the box to show, then boxes to mark, each x1,y1,x2,y2 in um
+if close:
+    boxes = [db.DBox(*[float(value) for value in text.split(",")]) for text in sys.argv[5:]]
+    view.zoom_box(boxes[0])
+    for box in boxes[1:]:
+        marker = lay.Marker(view)
+        marker.set(box)
+        marker.color = 0x000000
+        marker.frame_color = 0x000000
+        marker.line_width = 3
+else:
+    view.zoom_fit()
 view.save_image(png_file, width, width * 11 // 15)

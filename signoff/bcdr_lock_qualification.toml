@@ -16,10 +16,11 @@ start = "$flow/results/asap7/bcdr/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "Release 1.1 changes the lock rule of the burst report by one gate on the routed database of release 1.0, so the macro stays a drop-in replacement."
 
-# the plan: one NAND2 next to its load, its input and output nets and the
+# the plan: one OR2 next to its load, its input and output nets and the
 # decode that loses a load routed again, nothing moved
 [[goal]]
 figure = "cells_added"
+min = 1
 max = 1
 
 [[goal]]
@@ -32,6 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+min = 4
 max = 4
 
 [[mode]]

@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route eco final lock signoff handoff model-check model-check-selftest lef-check lef-check-selftest lef-equal lef-equal-selftest ci-place check-floorplan clean-flow picture picture-final power-sources ci FORCE
+.PHONY: synth floorplan place cts route eco final lock signoff handoff model-check model-check-selftest lef-check lef-check-selftest lef-equal lef-equal-selftest ci-place check-floorplan clean-flow picture picture-final picture-lock power-sources ci FORCE
 
 # implementation flow through global placement
 
@@ -335,6 +335,16 @@ picture-final: $(FLOW_WORK)/eco.stamp
 	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/final.def \
 	  openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/final.def $(FLOW_WORK)/final.png 900 routed
+
+# close pictures of the lock qualification ECO, before and after: the wires of
+# the nets that it routed again, as its script listed them, and its gate
+LOCK_NETS = $(FLOW_WORK)/objects/asap7/bcdr/$(LOCK)/$(LOCK)/nets.txt
+
+picture-lock: $(FLOW_WORK)/lock_eco.stamp
+	$(PYTHON_EXE) flow/layout_picture.py $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/lock_before.png 800 close \
+	  $$(paste -sd , $(LOCK_NETS))
+	$(PYTHON_EXE) flow/layout_picture.py $(LOCK_RESULTS)/6_final.def $(FLOW_WORK)/lock_after.png 800 close \
+	  $$(paste -sd , $(LOCK_NETS)) eco_lock_qualifier
 
 # everything that a landing runs
 -include tests/tests.mk

@@ -40,6 +40,8 @@ if routed:
         name = properties.source.split("@")[0].strip()
         base = name.split(".")[0].split(" ")[0]
         shown = (base in wiring and "." not in name and "/0" in properties.source) or name == "M4.OBS 18/3"
+        if close:
+            shown = shown and base in ("M2", "M3", "M4")
         properties.visible = shown
         if base in wiring and shown and "." not in name:
             properties.fill_color = int(wiring[base][1:], 16)
@@ -48,16 +50,41 @@ if routed:
         view.set_layer_properties(layer, properties)
         layer.next()
 
-# a close view: the box to show, then boxes to mark, each x1,y1,x2,y2 in um
+# A close view marks the wires of the named nets and the cells named after
+# them, and shows the box around them. The nets' wires are read from the DEF
+# with the ECO's own parser.
 if close:
-    boxes = [db.DBox(*[float(value) for value in text.split(",")]) for text in sys.argv[5:]]
-    view.zoom_box(boxes[0])
-    for box in boxes[1:]:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import eco_window
+
+    names = sys.argv[5].split(",")
+    cells = sys.argv[6].split(",") if len(sys.argv) > 6 else []
+    widths = eco_window.read_widths(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"))
+    text, parts = eco_window.split_sections(def_file)
+    shapes = []
+    for statement in eco_window.statements(parts["NETS"][2]):
+        name = statement.split()[1]
+        if name in names:
+            for layer, items in eco_window.parse_net(statement)[3]:
+                shapes.extend(box for box in eco_window.element_boxes(layer, items, widths, None)
+                              if not box[0].startswith("via"))
+    for statement in eco_window.statements(parts["COMPONENTS"][2]):
+        words = statement.split()
+        if words[1] in cells:
+            x, y = int(words[words.index("(") + 1]), int(words[words.index("(") + 2])
+            shapes.append(("cell", x, y, x + 324, y + 270))
+    if not shapes:
+        sys.exit(f"no wires of {sys.argv[5]} in {def_file}")
+    view.zoom_box(db.DBox(min(box[1] for box in shapes) / 1000 - 1, min(box[2] for box in shapes) / 1000 - 1,
+                          max(box[3] for box in shapes) / 1000 + 1, max(box[4] for box in shapes) / 1000 + 1))
+    markers = []
+    for box in shapes:
         marker = lay.Marker(view)
-        marker.set(box)
+        markers.append(marker)
+        marker.set(db.DBox(box[1] / 1000, box[2] / 1000, box[3] / 1000, box[4] / 1000))
         marker.color = 0x000000
         marker.frame_color = 0x000000
-        marker.line_width = 3
+        marker.line_width = 3 if box[0] == "cell" else 2
 else:
     view.zoom_fit()
 view.save_image(png_file, width, width * 11 // 15)

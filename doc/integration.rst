@@ -115,9 +115,15 @@ reports and in its Liberty models, is an estimate that a characterised SRAM must
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into build/handoff. Each Liberty model is written in a
-session that loads only its own corner and mode, because with both corners loaded the fast model takes the slow
-clock-to-output delays and hides hold misses at the chip level.
+``make handoff`` writes the views of release 1.1's final layout into build/handoff. Each Liberty model is written
+in a session that loads only its own corner and mode, because with both corners loaded the fast model takes the
+slow clock-to-output delays and hides hold misses at the chip level.
+
+Release 1.1 is a drop-in replacement for release 1.0. Its LEF equals release 1.0's byte for byte (``make
+lef-equal``), and its ports, pins, outline, clock tree and cell placement are release 1.0's. Only the lock bit of
+the burst report follows the new rule (interface description, burst report). The ECO's gate lies between two
+registers inside the block, and the Liberty models of the two releases differ in the area, by the gate's, and in
+a few arcs by at most 0.05 ps (run r18).
 
 =========================== ===================================================================================
 File                        Contents

@@ -31,4 +31,7 @@ r14 trial: timing round of the   GDS, SIGNOFF PASS +3.6    0         +5.1   0   
 r15 4835bd2, clean checkout      GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r15_signoff_pass
 r16 4835bd2, --release           GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r16_release_rehearsal
 r17 4e9bc0b, --release (1.0)     GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r17_release
+r18 8a57f04, --record, 1.0 and   GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r18_lock_qualification
+    the ECO of 1.1 on it
+r19 8a57f04, --release (1.1)     GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r18_lock_qualification
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

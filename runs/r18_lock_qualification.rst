@@ -183,6 +183,15 @@ records (both_resets, core_reset). The sign-off of the patched design ran all tw
 on its synthesized netlist and on the ECO's final netlist, the last two from four starting states each, and
 all passed.
 
+The sign-off's DRC deck runs on 41 of the die's 204 windows. In r18 they held metal at the new gate and along the
+lower half of the rerouted nets, but not near the counter, where the nets end (x 156.9 um, y 33 to 36.5 um). Four
+more DRC runs on the same layout in the project's checkout, ``signoff run signoff/bcdr_lock_qualification.toml
+--only drc --seed N`` for N from 2 to 5, drew windows that hold metal at all four points checked along the route
+and passed each::
+
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PARTIAL bcdr_lock_qualification (not signed off): 1 passed; not run: ...
+
 What this run did not check: the sign-off's DRC deck ran on 41 of the die's 204 windows, LVS traced the metal
 to the cells' pins since the kit has no LVS deck, and the SRAMs are black boxes in the GDS. Timing through the
 SRAMs rests on their typical-only view and is an estimate. The held shapes of the window routing approximate

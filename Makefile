@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route eco final lock signoff handoff model-check model-check-selftest lef-check lef-check-selftest lef-equal lef-equal-selftest ci-place check-floorplan clean-flow picture picture-final picture-lock power-sources ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff handoff model-check model-check-selftest lef-check lef-check-selftest ci-place check-floorplan clean-flow picture picture-final picture-spares power-sources spare-mix ci FORCE
 
 # implementation flow through global placement
 
@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS = flow/dont_use.tcl flow/south_band.tcl flow/pins.tcl flow/sca
 # a stage reruns when the content of its inputs changes, not their dates, so a
 # fresh checkout over a kept build folder redoes nothing
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/config.mk
-PLACE_INPUTS = flow/post_global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 $(FLOW_WORK)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -121,74 +121,34 @@ $(FLOW_WORK)/eco.stamp: $(FLOW_WORK)/eco_clock.stamp $(FLOW_WORK)/eco.inputs
 	$(ORFS_ECO) do-gds
 	touch $@
 
-# Release 1.1: the lock qualification ECO on the final database of release
-# 1.0. The patched RTL of eco/ is synthesized with the frozen settings into a
-# flow variant of its own, as the reference of the ECO's equivalence check.
-# The ECO script writes the variant's routed database, and fill, the final
-# report and the GDS follow as for release 1.0.
-LOCK = lock_qualification
-LOCK_RESULTS = $(FLOW_WORK)/results/asap7/bcdr/$(LOCK)
-ORFS_LOCK = $(ORFS) FLOW_VARIANT=$(LOCK)
-LOCK_SYNTH_INPUTS = constraints/func.sdc flow/config.mk
-LOCK_ECO_INPUTS = flow/eco_lock_qualification.tcl flow/eco_window.py flow/eco_window_route.tcl flow/eco_changes.py
-
-$(FLOW_WORK)/lock_synth.inputs: INPUTS = $(LOCK_SYNTH_INPUTS)
-$(FLOW_WORK)/lock_eco.inputs: INPUTS = $(LOCK_ECO_INPUTS)
-
-lock: $(FLOW_WORK)/lock_synth.stamp $(FLOW_WORK)/lock_eco.stamp
-
-$(FLOW_WORK)/lock_synth.stamp: build/$(LOCK)/sources.stamp $(FLOW_WORK)/lock_synth.inputs
-	$(ORFS_LOCK) DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth
-	$(ORFS_LOCK) DONT_USE_CELLS='$(SYNTH_DONT_USE)' VERILOG_FILES="$$(ls $(CURDIR)/build/$(LOCK)/rtl/*.sv | sort | tr '\n' ' ')" synth
-	touch $@
-
-$(FLOW_WORK)/lock_eco.stamp: $(FLOW_WORK)/eco.stamp $(FLOW_WORK)/lock_eco.inputs
-	rm -f $(LOCK_RESULTS)/5_* $(LOCK_RESULTS)/6_*
-	$(ORFS_LOCK) DONT_USE_CELLS='$(DONT_USE)' START_ODB=$(ECO_RESULTS)/6_final.odb \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_lock_qualification.tcl RUN_LOG_NAME_STEM=5_3_lock_qualification run
-	test -f $(LOCK_RESULTS)/5_route.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(LOCK_RESULTS)/5_route.sdc
-	$(ORFS_LOCK) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS_LOCK) DONT_USE_CELLS='$(DONT_USE)' do-gds
-	touch $@
-
-# A whole sign-off from nothing: every stage of release 1.0 and the ECO of
-# release 1.1 are built again, then the command and the project's own scripts
-# run on each release's layout. Each runs whatever the others give, and a
-# failure of any fails the target.
+# A whole sign-off from nothing: every stage is built again, then the command
+# and the project's own scripts run on the final layout. Each runs whatever
+# the others give, and a failure of any fails the target.
 SIGNOFF_OUT = $(CURDIR)/build/signoff/full
-LOCK_SIGNOFF_OUT = $(CURDIR)/build/signoff/lock_qualification
 FINAL_RESULTS = $(ECO_RESULTS)
 SIGNOFF_ARGS =
-RELEASE_1_0_HANDOFF = build/handoff_release_1.0
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) final lock $(FLOW_WORK)/settings.tcl
+	$(MAKE) final $(FLOW_WORK)/settings.tcl
 	@status=0; \
-	echo "release 1.0"; \
+	$(MAKE) stage-hashes || status=1; \
 	signoff run signoff/bcdr.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k measure lock-path MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
-	$(MAKE) measure-selftest-routed MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
-	$(MAKE) handoff HANDOFF=$(RELEASE_1_0_HANDOFF) HANDOFF_RESULTS=$(FINAL_RESULTS) || status=1; \
-	$(MAKE) model-check HANDOFF=$(RELEASE_1_0_HANDOFF) MODEL_CHECK=build/model_check_release_1.0 || status=1; \
-	$(MAKE) lef-check HANDOFF=$(RELEASE_1_0_HANDOFF) || status=1; \
-	echo "release 1.1"; \
-	$(MAKE) eco-cases-compare eco-case || status=1; \
-	signoff run signoff/bcdr_lock_qualification.toml $(SIGNOFF_ARGS) --out $(LOCK_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k measure lock-path MEASURE_RESULTS=$(LOCK_RESULTS) MEASURE=build/measure/$(LOCK) \
-	  MEASURE_RTL=build/$(LOCK)/rtl || status=1; \
+	$(MAKE) -k measure lock-path spares MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
+	$(MAKE) measure-selftest-routed spares-selftest MEASURE_RESULTS=$(FINAL_RESULTS) || status=1; \
+	$(MAKE) netlist-cases NETLIST=$(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	$(MAKE) netlist-cases NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) netlist-cases-selftest NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) model-check || status=1; \
-	$(MAKE) lef-check lef-equal lef-equal-selftest || status=1; \
+	$(MAKE) lef-check || status=1; \
 	exit $$status
 
-# hand-off views of release 1.1's layout: GDS, netlist, abstract LEF, SDC and
+# hand-off views of the final layout: GDS, netlist, abstract LEF, SDC and
 # SPEF, and max and min Liberty at SS and FF for each mode, each corner and
-# mode in a session of its own. Release 1.0's are written with HANDOFF_RESULTS
-# set to its layout.
+# mode in a session of its own
 HANDOFF = build/handoff
-HANDOFF_RESULTS = $(LOCK_RESULTS)
+HANDOFF_RESULTS = $(FINAL_RESULTS)
 HANDOFF_SETTINGS = $(FLOW_WORK)/settings.tcl
 HANDOFF_THREADS = 2
 HANDOFF_MODES = func shift
@@ -263,31 +223,15 @@ model-check-selftest: $(HANDOFF_SETTINGS)
 	@echo "model check selftest: the check fails on the model with both corners loaded: PASS"
 
 # pins on the floorplan's edges and layers, and the supply straps
+# with LEF_REFERENCE set, the outline and pins must also equal that abstract's
+LEF_REFERENCE =
+
 lef-check:
 	@mkdir -p $(HANDOFF)
 	@log=$(HANDOFF)/lef_check.log; \
-	python3 flow/lef_check.py $(HANDOFF)/bcdr.lef > $$log 2>&1; status=$$?; \
-	grep -E '^(size|pins?|order|supply|lef check)' $$log; \
+	python3 flow/lef_check.py $(HANDOFF)/bcdr.lef $(LEF_REFERENCE) > $$log 2>&1; status=$$?; \
+	grep -E '^(size|pins?|order|supply|reference|lef check)' $$log; \
 	tail -n 1 $$log | grep -q '^lef check: .*: PASS$$' && test $$status -eq 0 || { echo "lef check: FAIL, see $$log"; exit 1; }
-
-# Release 1.1 is a drop-in replacement, so its abstract must equal release
-# 1.0's byte for byte.
-lef-equal:
-	@if cmp -s $(RELEASE_1_0_HANDOFF)/bcdr.lef $(HANDOFF)/bcdr.lef; then \
-	  echo "lef equal: $(HANDOFF)/bcdr.lef equals $(RELEASE_1_0_HANDOFF)/bcdr.lef: PASS"; \
-	else \
-	  diff $(RELEASE_1_0_HANDOFF)/bcdr.lef $(HANDOFF)/bcdr.lef | head -n 8; \
-	  echo "lef equal: $(HANDOFF)/bcdr.lef differs from $(RELEASE_1_0_HANDOFF)/bcdr.lef: FAIL"; exit 1; \
-	fi
-
-LEF_EQUAL_SELFTEST = $(HANDOFF)/lef_equal_selftest
-
-lef-equal-selftest:
-	@rm -rf $(LEF_EQUAL_SELFTEST)
-	@mkdir -p $(LEF_EQUAL_SELFTEST)
-	@python3 tests/cases/handoff/moved_pin.py $(HANDOFF)/bcdr.lef $(LEF_EQUAL_SELFTEST)/bcdr.lef
-	@$(call expect_failure,$(MAKE) --no-print-directory lef-equal HANDOFF=$(LEF_EQUAL_SELFTEST),\
-	  $(LEF_EQUAL_SELFTEST)/lef_equal.out,lef equal on a pin moved to another edge,^lef equal: .* differs from .*: FAIL$$)
 
 LEF_SELFTEST = $(HANDOFF)/lef_selftest
 
@@ -297,6 +241,8 @@ lef-check-selftest:
 	@python3 tests/cases/handoff/moved_pin.py $(HANDOFF)/bcdr.lef $(LEF_SELFTEST)/bcdr.lef
 	@$(call expect_failure,$(MAKE) --no-print-directory lef-check HANDOFF=$(LEF_SELFTEST),\
 	  $(LEF_SELFTEST)/lef_check.out,lef check on a pin moved to another edge,^pin .* FAIL)
+	@$(call expect_failure,$(MAKE) --no-print-directory lef-check LEF_REFERENCE=$(LEF_SELFTEST)/bcdr.lef,\
+	  $(LEF_SELFTEST)/lef_reference.out,lef check against a reference with a pin moved,^reference: pin .* differs: FAIL$$)
 	@echo "lef check selftest: PASS"
 
 # the flow's own settings, for the checks below
@@ -318,6 +264,17 @@ ci-place: $(FLOW_WORK)/place.stamp $(FLOW_WORK)/settings.tcl
 	openroad -no_splash -python flow/check_floorplan.py $(PLACED_ODB) $(FLOW_WORK)/settings.tcl
 	signoff run signoff/bcdr.toml --early $(PLACED_ODB)
 
+# the final layout with a box around each spare group
+picture-spares: $(FLOW_WORK)/eco.stamp
+	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_WORK)/final.def \
+	  openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/final.def $(FLOW_WORK)/spares.png 900 spares
+
+# cell types in the fan-in cones of the control units' registers, from which
+# the spare groups' mix is chosen
+spare-mix: $(FLOW_WORK)/place.stamp
+	openroad -no_splash -exit -python flow/spare_mix.py $(PLACED_ODB)
+
 # feed points for the drop analysis, where the chip's M8 straps cross the M7 straps
 power-sources: $(FLOW_WORK)/place.stamp
 	openroad -no_splash -exit -python flow/power_sources.py $(PLACED_ODB)
@@ -336,19 +293,10 @@ picture-final: $(FLOW_WORK)/eco.stamp
 	  openroad -no_splash -exit -threads $(NUM_CORES) flow/write_def.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/final.def $(FLOW_WORK)/final.png 900 routed
 
-# close pictures of the lock qualification ECO, before and after: the wires of
-# the nets that it routed again, as its script listed them, and its gate
-LOCK_NETS = $(FLOW_WORK)/objects/asap7/bcdr/$(LOCK)/$(LOCK)/nets.txt
-
-picture-lock: $(FLOW_WORK)/lock_eco.stamp
-	$(PYTHON_EXE) flow/layout_picture.py $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/lock_before.png 800 close \
-	  $$(paste -sd , $(LOCK_NETS))
-	$(PYTHON_EXE) flow/layout_picture.py $(LOCK_RESULTS)/6_final.def $(FLOW_WORK)/lock_after.png 800 close \
-	  $$(paste -sd , $(LOCK_NETS)) eco_lock_qualifier
-
 # everything that a landing runs
 -include tests/tests.mk
 -include flow/measure.mk
+-include flow/stage_hash.mk
+-include tests/netlist_cases/netlist_cases.mk
 
-ci: cases-check bench reset-sim clock-gates clock-gates-selftest sync-latency ci-place measure-selftest eco-ci
--include eco/eco.mk
+ci: cases-check bench reset-sim clock-gates clock-gates-selftest sync-latency ci-place measure-selftest

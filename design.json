@@ -68,7 +68,8 @@
       "+case=core_reset",
       "+case=ring_reset",
       "+case=both_resets",
-      "+case=arbitration"
+      "+case=arbitration",
+      "+case=lock_qualification"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,6 +78,71 @@ VDD    12.2 mV (1.74%)  1.2 mV          r15
 VSS    7.2 mV (1.03%)   1.4 mV          r15
 ====== ================ =============== ==================
 
+Spare cells
+-----------
+
+Groups of spare cells let a later fix be made in the metal layers alone. flow/spares.tcl makes them after global
+placement, ahead of the repair and the detailed placement that legalize them with the rest, and finds everything
+it needs by query: the logic area from the rows, each SRAM's halo and the pin edge that faces its channel from
+the macro and its pins, and the control units' registers from their instance names.
+
+Reach. A spare helps only where the detour to it costs less than the fix gains. At SS an LVT x1 gate slows by
+about 5 ps per fF of load (NAND2x1 in its Liberty tables), and signal wire on M2 and M3 holds about 0.17 fF/um,
+so each micron of wire costs some 0.9 ps. A spare d um away from the path adds about 2d of wire, out and back,
+so 18 um adds some 32 ps, about 3% of the 941 ps period and the size of a typical late fix. Every site of the
+logic area must therefore lie within 18 um of a spare of each kind.
+
+Count and spread. The core is cut into 9 by 7 tiles of 17.4 x 16.0 um. A group in the middle of its tile leaves
+no site of the tile more than 12 um away, and the remaining 6 um absorb the offset of a group that a keep-out
+pushes off centre. A tile gets its group at the legal point nearest the centroid of its logic area, and no group
+when less than a quarter of it is logic area. A tile that holds 60 or more registers of the control units after
+global placement gets two groups, one in each half, because most late fixes are expected in the control logic
+(grant queue, state manager, burst timer, loop filter and NCO, burst report, register file and ring node) and
+not in the wide, regular interpolator datapath. No group stands in an SRAM's 2 um halo or in the 10 um channel at
+its pin edge, which the hold buffers of the SRAM inputs need. The SRAM band therefore holds groups only east of
+the baseline SRAM. This gives 60 groups of 15 cells, 900 cells or 1.7% of the 52,695 logic cells, which the
+flow adds after synthesis, so the sign-off's cell count does not include them.
+
+Mix. flow/spare_mix.py counts the cell types in the fan-in cones of the control units' registers. Of the 22,597
+cells in those cones, inverters take 15%, AO21 14%, NOR2 11%, XOR2 10%, AND2 9%, NAND2 8%, OA21, AOI21 and
+OAI21 4 to 5% each, and buffers 3%. A group holds the most common of them, with a second inverter and AO21,
+a strong buffer for slew and load repair, and one flop:
+
+================ ======================= ===== ==========================================================
+Kind             Cell                    Count Use
+================ ======================= ===== ==========================================================
+inv              INVx2_ASAP7_75t_L       2     inversion, and a second stage of a buffer
+buf              BUFx4f_ASAP7_75t_L      1     slew and load repair
+nand2, nor2      NAND2x1, NOR2x1         1     each, general logic
+ao21             AO21x1_ASAP7_75t_L      2     the commonest complex gate of the control logic
+and2, oa21       AND2x2, OA21x2          1     each
+aoi21, oai21     AOI21x1, OAI21x1        1     each
+xor2             XOR2x1_ASAP7_75t_L      1     counters and compares
+sdfh             SDFHx1_ASAP7_75t_L      1     a register, already a scan flop
+tielo            TIELOx1_ASAP7_75t_L     2     each drives at most 14 spare inputs
+================ ======================= ===== ==========================================================
+
+All cells are LVT like the rest of the netlist; a fix can swap a spare's flavour like any other cell's. Every
+input of a spare gate and the D pin of the spare flop are tied low within the group. No gate of the mix needs
+a high input to sit still, so the groups have no tie-high cell. Outputs are left open. Gates and ties are
+dont_touch, so that repair neither sizes nor removes them, and a fix clears the flag on the cells it uses.
+
+Spare flops. The spare flop is not dont_touch, because the tree builder stops on such a sink. It takes ``clk``
+from the tree like any ungated register, so its clock pin is timed and balanced and a fix that uses it needs no
+new clock wiring. Its D pin is tied, so it is a constrained endpoint with a constant input, not an
+unconstrained one. It is a scan flop on one of the eight ``clk`` chains, with SE on ``scan_en``, and the scan
+stitcher orders it by location with the other flops. A fix that uses it therefore leaves the chains as they
+are and adds no unscanned flop; only its D pin and its QN loads change. The 60 spare flops lengthen the
+``clk`` chains by 7 or 8 flops each, which the scan shift simulation and the chain check read from the layout.
+
+Names follow group and kind, spare_gNN_KIND_I (spare_g07_nand2_1 is the first NAND2 of group 7), so an ECO
+script finds them by query. ``make spares`` (flow/spare_check.py) reads the final layout and fails unless every
+spare made is still there with its master, every spare input is on a tie of its group, every gate output is
+unloaded and every flop output reaches only its chain, every flop is clocked from ``clk`` and sits on a ``clk``
+chain, gates and ties are dont_touch, and every logic-area site lies within 18 um of a spare of each kind. Its
+selftest (``make spares-selftest``) runs it on a copy with one spare output put to use and on one with a group
+removed, and passes only when both fail.
+
 Layout measurements
 -------------------
 

@@ -83,7 +83,7 @@ Bits    Width Field
 [55:36] 20    phase offset of the ending state, bits [27:8] of the 28-bit value, in 2^-19 sample
 [35:20] 16    frequency F, bits [23:8] of the 24-bit word, in 2^-19 sample per symbol
 [19:4]  16    error energy, min(sum of e_k^2 >> 12, 65535)
-[3]     1     lock: the burst's lock counter ended at 63 (release 1.0), at 16 or more (release 1.1)
+[3]     1     lock: the burst's lock counter ended at 16 or more (63 in release 1.0)
 [2:1]   2     preamble type
 [0]     1     source: 1 = baseline word, 0 = stored loop state or forward
 ======= ===== ========================================================================================

@@ -292,22 +292,13 @@ Lock and error energy
 
 Every applied update also adds Q to a 40-bit energy accumulator, and in tracking (acq = 0) steps a 6-bit lock
 counter: the counter increments (saturating at 63) when abs(E) <= LOCK_THRESHOLD and returns to 0 otherwise.
-Both are cleared at the edge that makes a burst live. Whether the burst is reported locked is decided from the
-counter in its last cycle E, by the rule of the release:
+Both are cleared at the edge that makes a burst live. A burst is reported locked when the lock counter is at
+least 16 in its last cycle E.
 
-======= ==============================================
-Release Burst reported locked when, in cycle E
-======= ==============================================
-1.0     the lock counter is 63
-1.1     the lock counter is at least 16
-======= ==============================================
-
-The counter, its saturation at 63 and its clearing are the same in both releases. Release 1.0 needs 63
-consecutive tracking updates within the threshold, which take some 740 symbols, so a short burst of a few
-hundred symbols, down to the 64-symbol minimum, could never be reported locked. Sixteen updates take some 190
-symbols. Because the errors of a burst's last 12 cycles never reach the loop, a burst with a 32-symbol preamble
-must be about 370 symbols long to be reported locked under release 1.1. Release 1.1 is an ECO on the frozen
-design (see "RTL freeze").
+Sixteen consecutive tracking updates within the threshold take some 190 symbols. Because the errors of a burst's
+last 12 cycles never reach the loop, a burst with a 32-symbol preamble must be about 370 symbols long to be
+reported locked. Release 1.0 asked for a counter of 63 (some 740 symbols, more than a burst of a few hundred
+symbols can give), and release 1.1 brought in the present rule as an ECO on release 1.0's routed database.
 
 Preamble
 --------
@@ -571,7 +562,7 @@ At edge E+1 the block builds one 64-bit report for the burst that ended in cycle
 report FIFO at edge E+2. Its fields, with their widths and truncation, are given in the interface description.
 The phase offset is d of the ending state and the frequency F(E), both truncated toward minus infinity. The
 error energy is min(energy >> 12, 65535), where energy is the 40-bit sum of Q over the burst's applied updates,
-lock is 1 when the lock counter in cycle E meets the rule of the release (see "Lock and error energy"), and the
+lock is 1 when the lock counter in cycle E is at least 16 (see "Lock and error energy"), and the
 source bit is 1 when the burst started from its baseline word and 0 when it started from a stored loop state or
 a forward.
 
@@ -919,20 +910,18 @@ once, and the access after each reset must complete normally.
 Lock qualification case
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is kept as three patches in eco/lock_qualification/, for the RTL, the model and the case generator.
-``make eco-sources`` applies them to a copy of rtl/, model/ and tests/cases/ under build/lock_qualification/
-and regenerates every case there from the patched model. The copy holds one more case, lock_qualification
-(137,539 cycles), with ten bursts of 64 to about 3,000 symbols from ten ONUs. LOCK_THRESHOLD is 65535 except
-where stated, so every tracking update steps the counter, and the counter ends each burst at exactly the value
-in the table below. The generator sets the burst lengths from probe runs of the model and stops with an error
-when an end value is off. Like every case, it spends its first frame waiting for two agreeing frame pulses.
+The case lock_qualification (137,539 cycles) holds ten bursts of 64 to about 3,000 symbols from ten ONUs.
+LOCK_THRESHOLD is 65535 except where stated, so every tracking update steps the counter, and the counter ends
+each burst at exactly the value in the table below. The generator sets the burst lengths from probe runs of the
+model and stops with an error when an end value is off. Like every case, it spends its first frame waiting for
+two agreeing frame pulses.
 
 =============== ===============================================================================
 Counter in E    Burst
 =============== ===============================================================================
 0               a 64-symbol burst, the minimum length
 0               a 600-symbol burst with LOCK_THRESHOLD at 0 throughout
-15, 16, 17      bursts of 360, 372 and 383 symbols, either side of the release 1.1 rule
+15, 16, 17      bursts of 360, 372 and 383 symbols, either side of the rule
 40, 62          bursts of 653 and 910 symbols
 63              a 1,400-symbol burst, saturated
 5               the counter reaches 63, returns to 0 in a stretch of about 100 cycles at
@@ -940,14 +929,8 @@ Counter in E    Burst
 30              the same after reaching 32
 =============== ===============================================================================
 
-Beside expect.hex, every case of the copy has reports.txt, which gives for each report record on ``rpt_data``
-its cycle and the lock counter with which the burst ended. ``make eco-cases-compare`` passes when every case of
-the copy has the records of release 1.0 at the same cycles and of the same kinds, and the two differ only in
-the lock bit, exactly in the reports whose counter ended at 16 to 62. Over the eleven cases of release 1.0 that
-is 9 of 411 reports. ``make eco-case`` runs lock_qualification on the patched RTL, where it must pass, and on
-release 1.0, where every mismatch must be in the lock bit of one of the five reports that end at 16 to 62.
-eco/lock_qualification.json is the design file of the patched RTL for the sign-off command, with all twelve
-cases. ``make eco-ci`` runs the copy, the compare with its self-test and the case in about 70 s.
+Beside expect.hex, every case has reports.txt, which gives for each report record on ``rpt_data`` its cycle and
+the lock counter with which the burst ended.
 
 RTL freeze
 ==========
@@ -956,7 +939,8 @@ The RTL is frozen at TAPS = 4 with the lane-gate and clock-gate reset fixes of t
 outline is frozen with it: a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um (1.40:1) inside a
 2.16 um margin, which the synthesized netlist fills to 54.1% at the start of placement (Floorplan and power, section Outline).
 A later change to rtl/ needs a reason from a sign-off or timing report, a review finding or a failing test, and is
-made as an ECO where the plan asks for one. One such change was made: the response data and status of the
-register file were taken out of the core reset, on the failing synchronizer test (design review, D4). Release
-1.1 changes the lock rule of the burst report as an ECO, and rtl/ keeps release 1.0 (see "Lock qualification
-case").
+made as an ECO where the plan asks for one. Two changes were made. The response data and status of the register
+file were taken out of the core reset, on the failing synchronizer test (design review, D4). The lock rule of the
+burst report was changed for release 1.1 as an ECO on the routed database of release 1.0, which left rtl/
+describing release 1.0. Release 2.0 takes that ECO into the source, so that rtl/ describes the released layout
+again, and is implemented anew from it.

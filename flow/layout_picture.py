@@ -6,7 +6,7 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
-routed = len(sys.argv) > 4 and sys.argv[4] in ("routed", "close")
+routed = len(sys.argv) > 4 and sys.argv[4] in ("routed", "close", "spares")
 close = len(sys.argv) > 5 and sys.argv[4] == "close"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
@@ -85,6 +85,30 @@ if close:
         marker.color = 0x000000
         marker.frame_color = 0x000000
         marker.line_width = 3 if box[0] == "cell" else 2
+elif len(sys.argv) > 4 and sys.argv[4] == "spares":
+    # a box around each spare group, read from the DEF's components
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import eco_window
+
+    text, parts = eco_window.split_sections(def_file)
+    groups = {}
+    for statement in eco_window.statements(parts["COMPONENTS"][2]):
+        words = statement.split()
+        if words[1].startswith("spare_g") and "(" in words:
+            x, y = int(words[words.index("(") + 1]), int(words[words.index("(") + 2])
+            groups.setdefault(words[1].split("_")[1], []).append((x, y))
+    if not groups:
+        sys.exit(f"no spare cells in {def_file}")
+    view.zoom_fit()
+    markers = []
+    for places in groups.values():
+        marker = lay.Marker(view)
+        markers.append(marker)
+        marker.set(db.DBox(min(x for x, y in places) / 1000 - 1.0, min(y for x, y in places) / 1000 - 1.0,
+                           max(x for x, y in places) / 1000 + 2.0, max(y for x, y in places) / 1000 + 1.3))
+        marker.color = 0x000000
+        marker.frame_color = 0x000000
+        marker.line_width = 3
 else:
     view.zoom_fit()
 view.save_image(png_file, width, width * 11 // 15)

@@ -74,13 +74,14 @@ def expected_straps(first):
     return centres
 
 
-if len(sys.argv) != 2:
-    print("lef check: usage: lef_check.py BLOCK.lef: FAIL")
+if len(sys.argv) not in (2, 3):
+    print("lef check: usage: lef_check.py BLOCK.lef [REFERENCE.lef]: FAIL")
     sys.exit(1)
 try:
     size, pins = read_lef(sys.argv[1])
+    reference = read_lef(sys.argv[2]) if len(sys.argv) == 3 else None
 except (OSError, ValueError, IndexError) as error:
-    print(f"lef check: cannot read {sys.argv[1]} ({error}): FAIL")
+    print(f"lef check: cannot read {' or '.join(sys.argv[1:])} ({error}): FAIL")
     sys.exit(1)
 
 faults = 0
@@ -147,6 +148,23 @@ for net, first in (("VSS", STRAP_OFFSET), ("VDD", STRAP_OFFSET + STRAP_PITCH / 2
           + f": {verdict}")
     if verdict == "FAIL":
         faults += 1
+
+# outline and every pin's use, layers and shapes against an earlier release
+if reference is not None:
+    reference_size, reference_pins = reference
+    differences = []
+    if reference_size != size:
+        differences.append(f"size {size} against {reference_size}")
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in pins or name not in reference_pins:
+            differences.append(f"pin {name} only in {sys.argv[1] if name in pins else sys.argv[2]}")
+        elif pins[name] != reference_pins[name]:
+            differences.append(f"pin {name} differs")
+    for difference in differences[:10]:
+        print(f"reference: {difference}: FAIL")
+    print(f"reference: outline and {len(reference_pins)} pins against {sys.argv[2]}, {len(differences)} differ: "
+          f"{'PASS' if not differences else 'FAIL'}")
+    faults += len(differences)
 
 signals = sum(len(boxes) for boxes in placed.values())
 verdict = "PASS" if faults == 0 else "FAIL"

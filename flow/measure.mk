@@ -1,4 +1,4 @@
-.PHONY: measure measure-selftest measure-selftest-routed loop-slack lock-path vt-mix clock-report scan-shift reset-x worst-paths scan-enable
+.PHONY: measure measure-selftest measure-selftest-routed spares spares-selftest loop-slack lock-path vt-mix clock-report scan-shift reset-x worst-paths scan-enable
 
 # the project's own measurements on the final layout; a variant is measured
 # with MEASURE_RESULTS set to its results folder
@@ -57,6 +57,29 @@ lock-path: $(MEASURE_SETTINGS)
 	  tail -n 1 $$log | grep -q '^lock path .*: PASS$$' || { echo "lock path $$corner: FAIL, see $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# spare groups on the final layout, against the list made with them
+MEASURE_SPARE_LIST = $(FLOW_RESULTS)/spares.txt
+
+spares:
+	@mkdir -p $(MEASURE)
+	@log=$(MEASURE)/spares.log; \
+	openroad -no_splash -python flow/spare_check.py $(MEASURE_DB) $(MEASURE_SPARE_LIST) > $$log 2>&1; status=$$?; \
+	grep -E '^(groups|group |g[0-9]|distance|flop|spares)' $$log; \
+	tail -n 1 $$log | grep -q '^spares: .*: PASS$$' && test $$status -eq 0 || { echo "spares: FAIL, see $$log"; exit 1; }
+
+spares-selftest:
+	@rm -rf $(SELFTEST)/spares
+	@mkdir -p $(SELFTEST)/spares
+	@for damage in loaded removed; do \
+	  openroad -no_splash -python tests/cases/spares/damage.py $$damage $(MEASURE_DB) $(SELFTEST)/spares/$$damage.odb \
+	    > $(SELFTEST)/spares/$$damage.log 2>&1 || { echo "selftest spares: FAIL, no damaged copy, see $(SELFTEST)/spares/$$damage.log"; exit 1; }; \
+	done
+	@$(call expect_failure,$(SELFTEST_MAKE) spares MEASURE=$(SELFTEST)/spares/loaded MEASURE_DB=$(SELFTEST)/spares/loaded.odb,\
+	  $(SELFTEST)/spares/loaded.out,spares with an output in use,^spare_g00_nand2_1/Y drives spare_g00_inv_1/A$$)
+	@$(call expect_failure,$(SELFTEST_MAKE) spares MEASURE=$(SELFTEST)/spares/removed MEASURE_DB=$(SELFTEST)/spares/removed.odb,\
+	  $(SELFTEST)/spares/removed.out,spares with a group removed,^group g05 was removed$$)
+	@rm -f $(SELFTEST)/spares/*.odb
 
 vt-mix:
 	@mkdir -p $(MEASURE)

@@ -15,19 +15,3 @@ bcdr,setup_slack_ns,0.003606
 bcdr,synth_cells,54794
 bcdr,timed_endpoints,23762
 bcdr,wire_length_um,234108
-bcdr_lock_qualification,bench_cycles,175000
-bcdr_lock_qualification,bench_symbols_per_kcycle,11703
-bcdr_lock_qualification,bench_turnaround_cycles,4
-bcdr_lock_qualification,cell_area_um2,7496.63
-bcdr_lock_qualification,core_area_um2,17583.3
-bcdr_lock_qualification,die_area_um2,18769.9
-bcdr_lock_qualification,excepted_endpoints,344
-bcdr_lock_qualification,exceptions,14
-bcdr_lock_qualification,hold_slack_ns,0.005103
-bcdr_lock_qualification,max_delays_ns,0.941
-bcdr_lock_qualification,period_ns,0.941
-bcdr_lock_qualification,power_mw,38.3432
-bcdr_lock_qualification,setup_slack_ns,0.003606
-bcdr_lock_qualification,synth_cells,55177
-bcdr_lock_qualification,timed_endpoints,23762
-bcdr_lock_qualification,wire_length_um,234136

@@ -23,7 +23,7 @@ clock-gates:
 clock-gates-selftest:
 	@if python3 tests/clock_gates/run.py --mutant drain --build build/clock_gates_mutant > build/clock_gates_mutant.out 2>&1; then \
 	  echo "selftest clock gates: FAIL, the drain-count mutant passed, see build/clock_gates_mutant.out"; exit 1; fi
-	@grep -q '^clock gates: FAIL, 11 of 11 cases' build/clock_gates_mutant.out || \
+	@grep -q '^clock gates: FAIL, 12 of 12 cases' build/clock_gates_mutant.out || \
 	  { echo "selftest clock gates: FAIL, not every case failed, see build/clock_gates_mutant.out"; exit 1; }
 	@echo "selftest clock gates: fails as expected, $$(grep '^clock gates: FAIL' build/clock_gates_mutant.out)"
 

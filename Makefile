@@ -1,9 +1,14 @@
-.PHONY: synth floorplan place cts route eco final signoff handoff model-check model-check-selftest lef-check lef-check-selftest ci-place check-floorplan clean-flow picture picture-final picture-spares power-sources spare-mix ci FORCE
+.PHONY: synth floorplan place cts route eco final signoff handoff model-check model-check-selftest lef-check lef-check-selftest ci-place check-floorplan clean-flow picture picture-final picture-spares power-sources spare-mix ci ci-netlist-cases FORCE
 
 # implementation flow through global placement
 
 # thread count and seeds are pinned so that a rerun gives the same database
 NUM_CORES = 8
+
+# The math library picks its exp, log and pow by the processor's features, and
+# the global router's guides changed with that choice, so two hosts built two
+# layouts. Every tool here runs with the plain variants on every host.
+export GLIBC_TUNABLES = glibc.cpu.hwcaps=-AVX2,-FMA
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bcdr/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/bcdr/base
@@ -299,4 +304,8 @@ picture-final: $(FLOW_WORK)/eco.stamp
 -include flow/stage_hash.mk
 -include tests/netlist_cases/netlist_cases.mk
 
-ci: cases-check bench reset-sim clock-gates clock-gates-selftest sync-latency ci-place measure-selftest
+ci: cases-check bench reset-sim clock-gates clock-gates-selftest sync-latency ci-place measure-selftest ci-netlist-cases
+
+# every bench case on the synthesized netlist that ci-place built
+ci-netlist-cases: ci-place
+	$(MAKE) --no-print-directory netlist-cases NETLIST=$(FLOW_RESULTS)/1_2_yosys.v

@@ -1,6 +1,6 @@
-"""Runs the bench on one case with Verilator, on RTL or on a netlist, and judges the outcome."""
-
 import argparse
+import concurrent.futures
+import glob
 import json
 import os
 import re
@@ -9,31 +9,104 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-ROOT = os.path.dirname(HERE)
-RTL_MODELS = [os.path.join(ROOT, "tests", "clock_gates", name) for name in ("ICGx1_ASAP7_75t_L.v", "fakeram_256x64.v")]
-REPORT_PORT = "{rpt_valid, rpt_data}"
-LOCK_BIT = 1 << 3
-MISMATCH_LIMIT = 8
-RUN_SECONDS = 300
+ROOT = os.path.dirname(os.path.dirname(HERE))
+LABEL = "netlist cases"
+STAND_INS = os.path.join(ROOT, "tests", "clock_gates")
+RTL_MODELS = [os.path.join(STAND_INS, name) for name in ("ICGx1_ASAP7_75t_L.v", "fakeram_256x64.v")]
+SRAM_MODEL = os.path.join(STAND_INS, "fakeram_256x64.v")
+CELL_FOLDER = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+RUN_SECONDS = 600
 MISMATCH = re.compile(r"^MISMATCH cycle (\d+) (.+) expected ([0-9a-fA-F]+) got ([0-9a-fA-F]+)$")
+ASSERTION = re.compile(r"^ASSERTION cycle (\d+) (.+)$")
+STOPPED = re.compile(r"^bench stopped at cycle (-?\d+): (.+)$")
+
+# Verilator turns the kit's UDP flip-flops into blocking assignments, so a
+# flop can change before the others of its edge have sampled it, and a
+# two-stage synchronizer then passes its input in one cycle. The sequential
+# cells are simulated with these nonblocking models instead, under the kit's
+# names and ports.
+EDGE_FLOP = """  always @({edge} CLK)
+    {output} <= {value};"""
+
+SCAN_FLOP = """  always @({edge} CLK)
+    QN <= ~(SE ? SI : D);"""
+
+LATCH = """  always_latch
+    if ({level})
+      Q <= D;"""
+
+SET_RESET_FLOP = """  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN)
+      QN <= 1'b0;
+    else if (!RESETN)
+      QN <= 1'b1;
+    else
+      QN <= ~D;"""
+
+# same as the RTL's stand-in: the enable latch is open while CLK is low
+CLOCK_GATE = """  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;"""
 
 
-def fail(label, message):
-    print(f"{label}: FAIL, {message}")
+def fail(message):
+    print(f"{LABEL}: FAIL, {message}")
     sys.exit(1)
 
 
-def read_reports(label, path):
-    if not os.path.isfile(path):
-        fail(label, f"{os.path.relpath(path, ROOT)} is missing")
-    reports = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            found = re.fullmatch(r"(\d+) (\d+)", line.strip())
-            if not found:
-                fail(label, f"line {number} of {os.path.relpath(path, ROOT)} is unreadable")
-            reports[int(found[1])] = int(found[2])
-    return reports
+def relative(path):
+    return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
+
+
+def sequential_body(name, ports):
+    edge = "negedge" if name.startswith(("DFFL", "SDFL")) else "posedge"
+    if name.startswith("DFFASRHQN"):
+        return SET_RESET_FLOP
+    if name.startswith(("DFFHQ", "DFFLQ")):
+        output = "QN" if "QN" in ports else "Q"
+        return EDGE_FLOP.format(edge=edge, output=output, value="~D" if output == "QN" else "D")
+    if name.startswith(("SDFH", "SDFL")):
+        return SCAN_FLOP.format(edge=edge)
+    if name.startswith("DHL"):
+        return LATCH.format(level="CLK")
+    if name.startswith("DLL"):
+        return LATCH.format(level="!CLK")
+    if name.startswith("ICG"):
+        return CLOCK_GATE
+    return None
+
+
+def sequential_models(kit_file, folder):
+    with open(kit_file) as handle:
+        headers = re.findall(r"^module (\w+) \(([^)]*)\);", handle.read(), re.M)
+    if not headers:
+        fail(f"no cell found in {kit_file}")
+    modules = []
+    for name, port_list in headers:
+        ports = [port.strip() for port in port_list.split(",")]
+        body = sequential_body(name, ports)
+        if body is None:
+            fail(f"no nonblocking model for the kit cell {name}")
+        registered = "output logic" if body is not CLOCK_GATE else "output wire"
+        declarations = [f"  {registered if port in ('Q', 'QN', 'GCLK') else 'input  wire'} {port}" for port in ports]
+        modules.append(f"module {name} (\n" + ",\n".join(declarations) + f"\n);\n\n{body}\n\nendmodule\n")
+    path = os.path.join(folder, "sequential_cells.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(modules))
+    return path
+
+
+def netlist_models(folder):
+    kit = sorted(glob.glob(os.path.join(CELL_FOLDER, "asap7sc7p5t_*.v")))
+    sequential = [path for path in kit if "_SEQ_" in os.path.basename(path)]
+    if len(sequential) != 1 or len(kit) < 2:
+        fail(f"the kit's cell models are not where expected ({CELL_FOLDER})")
+    combinational = [path for path in kit if path not in sequential]
+    return combinational + [sequential_models(sequential[0], folder), SRAM_MODEL]
 
 
 def simulation_netlist(path, folder):
@@ -41,115 +114,171 @@ def simulation_netlist(path, folder):
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"^(\s*\w+)_ASAP7_75t_(?:L|SL)(\s)", r"\1_ASAP7_75t_R\2", text, flags=re.M)
-    copy = os.path.join(folder, "netlist_" + os.path.basename(path))
+    copy = os.path.join(folder, os.path.basename(path))
     with open(copy, "w") as handle:
         handle.write(text)
     return copy
 
 
-def build(label, sources, folder, jobs):
+def build(design, sources, folder, jobs):
     objects = os.path.join(folder, "obj")
     log = os.path.join(folder, "build.log")
+    bench = design["bench"]
+    defines = []
+    for given in (design.get("defines"), bench.get("defines")):
+        if isinstance(given, dict):
+            given = [f"{name}={value}" for name, value in given.items()]
+        defines += [f"+define+{name}" for name in given or []]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/100fs", "--top-module", "bcdr_tb", "-Mdir", objects,
-               "-j", str(jobs), "-o", "bench"] + sources
+               "--timescale", bench.get("timescale") or "1ns/1ps", "--top-module", bench["top"],
+               "-Mdir", objects, "-j", str(jobs), "-o", "bench"] + defines + sources
+    binary = os.path.join(objects, "bench")
+    if os.path.exists(binary):
+        os.remove(binary)
     started = time.time()
     built = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n" + built.stdout + built.stderr)
-    if built.returncode != 0:
-        fail(label, f"verilator stopped, see {os.path.relpath(log, ROOT)}")
-    return os.path.join(objects, "bench"), time.time() - started
+    if built.returncode != 0 or not os.path.isfile(binary):
+        return None, time.time() - started, log
+    return binary, time.time() - started, log
 
 
-def run(label, binary, case_dir, folder, period):
-    log = os.path.join(folder, "run.log")
-    command = [binary, f"+case_dir={case_dir}", f"+period_ns={period}"]
+def first_failure(lines):
+    for line in lines:
+        found = MISMATCH.match(line)
+        if found:
+            bits = int(found[3], 16) ^ int(found[4], 16)
+            return f"cycle {found[1]} on {found[2]}, bits {bits:#x}"
+        found = ASSERTION.match(line)
+        if found:
+            return f"cycle {found[1]} assertion: {found[2]}"
+    for line in lines:
+        found = STOPPED.match(line)
+        if found:
+            return f"stopped at cycle {found[1]}: {found[2]}"
+    return "no mismatch printed"
+
+
+def run_case(binary, plusargs, log, timeout):
+    command = [binary] + plusargs
     started = time.time()
     try:
-        ran = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=RUN_SECONDS)
+        ran = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=timeout)
         output = ran.stdout + ran.stderr
-        crashed = ran.returncode != 0
+        problem = f"exit code {ran.returncode}" if ran.returncode != 0 else ""
     except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode(errors="replace") + "\ntimed out\n"
-        crashed = True
+        output = (expired.stdout or b"").decode(errors="replace") + (expired.stderr or b"").decode(errors="replace")
+        problem = f"timed out after {timeout} s"
+    seconds = time.time() - started
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n" + output)
+
+    # BENCH PASS must be the last line ahead of the simulator's own report
     lines = output.splitlines()
-    verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
-    if crashed or len(verdicts) != 1:
-        fail(label, f"the run crashed, timed out or gave no verdict, see {os.path.relpath(log, ROOT)}")
-    return lines, verdicts[0], time.time() - started, log
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    closing = [line for line in lines if line.strip() and not line.startswith("- ")]
+    errors = [line for line in lines if line.startswith("%Error")]
+    cycles = re.search(r"^FIGURE cycles (\d+)$", output, re.M)
+    if problem or errors:
+        return False, f"{problem or errors[0]}, see {relative(log)}", seconds
+    if verdicts == ["BENCH PASS"] and closing[-1] == "BENCH PASS":
+        return True, f"BENCH PASS, {cycles[1] if cycles else 'unknown'} cycles", seconds
+    if "BENCH FAIL" in verdicts:
+        return False, f"BENCH FAIL, {first_failure(lines)}, see {relative(log)}", seconds
+    return False, f"no verdict, see {relative(log)}", seconds
+
+
+def case_name(plusargs):
+    found = re.search(r"\+case=(\S+)", plusargs)
+    return found[1] if found else plusargs.replace("+", "").replace(" ", ",")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--design", default="design.json", help="design file that gives the RTL and bench files")
-    parser.add_argument("--netlist", nargs="+", help="netlist files, which replace the design's RTL")
-    parser.add_argument("--models", nargs="+", default=[], help="cell and macro models for the netlist")
-    parser.add_argument("--case-dir", required=True)
-    parser.add_argument("--expect", choices=("pass", "lock-bit"), required=True,
-                        help="BENCH PASS, or mismatches in the report's lock bit alone")
-    parser.add_argument("--build", required=True)
-    parser.add_argument("--label", default="eco case")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser = argparse.ArgumentParser(description="bench cases on the RTL or on gate-level netlists")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--netlist", nargs="+", default=[], help="netlists to simulate in place of the RTL")
+    parser.add_argument("--case-dir", help="folder holding the case folders, in place of the bench's own")
+    parser.add_argument("--cases", nargs="+", help="case names, default every run of the design file")
+    parser.add_argument("--build", default="build/netlist_cases")
+    parser.add_argument("--jobs", type=int, default=4, help="threads of a build, and runs at a time")
+    parser.add_argument("--timeout", type=int, default=RUN_SECONDS, help="seconds for one run")
     arguments = parser.parse_args()
-    label = arguments.label
 
-    with open(os.path.join(ROOT, arguments.design)) as handle:
+    design_file = os.path.join(ROOT, arguments.design)
+    if not os.path.isfile(design_file):
+        fail(f"{arguments.design} is missing")
+    with open(design_file) as handle:
         design = json.load(handle)
     period = design["clocks"][0]["period_ns"]
-    case_dir = arguments.case_dir
-    reports = read_reports(label, os.path.join(ROOT, case_dir, "reports.txt"))
-    changed = sorted(cycle for cycle, count in reports.items() if 16 <= count <= 62)
 
-    folder = os.path.abspath(arguments.build)
-    os.makedirs(folder, exist_ok=True)
+    # runs of the design file, each with its case folder
+    runs = [(case_name(entry), entry.split()) for entry in design["bench"]["plusargs"]]
+    if arguments.cases:
+        unknown = sorted(set(arguments.cases) - {name for name, _ in runs})
+        if unknown:
+            fail(f"no run of {arguments.design} has case {', '.join(unknown)}")
+        runs = [(name, plusargs) for name, plusargs in runs if name in arguments.cases]
+    case_root = os.path.abspath(arguments.case_dir) if arguments.case_dir else os.path.join(ROOT, "tests", "cases")
+    for name, plusargs in runs:
+        folder = os.path.join(case_root, name)
+        missing = [file for file in ("stimulus.hex", "expect.hex", "ring.hex") if not os.path.isfile(os.path.join(folder, file))]
+        if missing:
+            fail(f"case {name}: {', '.join(missing)} missing in {relative(folder)}")
+        if arguments.case_dir:
+            plusargs.append(f"+case_dir={folder}")
+        plusargs.append(f"+period_ns={period}")
+
+    # design sources, the RTL or one netlist each
     bench = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
-    if arguments.netlist:
-        design_files = [simulation_netlist(os.path.abspath(name), folder) for name in arguments.netlist]
-        models = [os.path.abspath(name) for name in arguments.models]
-        source = " ".join(arguments.netlist)
-    else:
-        design_files = [os.path.join(ROOT, name) for name in design["files"]]
-        models = RTL_MODELS
-        source = os.path.dirname(design["files"][0])
-    needed = models + design_files + bench + [os.path.join(ROOT, case_dir, name) for name in ("stimulus.hex", "expect.hex", "ring.hex")]
-    missing = [path for path in needed if not os.path.isfile(path)]
+    build_root = os.path.abspath(os.path.join(ROOT, arguments.build))
+    sources = []
+    if not arguments.netlist:
+        sources.append(("rtl", os.path.join(build_root, "rtl"), None))
+    for index, netlist in enumerate(arguments.netlist, 1):
+        path = os.path.abspath(netlist)
+        if not os.path.isfile(path):
+            fail(f"netlist {netlist} is missing")
+        sources.append((os.path.basename(path), os.path.join(build_root, f"netlist{index}"), path))
+    missing = [path for path in bench + RTL_MODELS if not os.path.isfile(path)]
     if missing:
-        fail(label, f"missing {', '.join(os.path.relpath(path, ROOT) for path in missing)}")
+        fail(f"missing {', '.join(relative(path) for path in missing)}")
 
-    binary, build_seconds = build(label, models + design_files + bench, folder, arguments.jobs)
-    lines, verdict, run_seconds, log = run(label, binary, case_dir, folder, period)
-    times = f"build {build_seconds:.0f} s, run {run_seconds:.1f} s"
-    where = f"{os.path.basename(case_dir)} on {source}"
+    # one build per source, each on the jobs given
+    binaries = []
+    build_seconds = 0.0
+    for name, folder, netlist in sources:
+        os.makedirs(folder, exist_ok=True)
+        if netlist:
+            files = netlist_models(folder) + [simulation_netlist(netlist, folder)]
+        else:
+            files = RTL_MODELS + [os.path.join(ROOT, file) for file in design["files"]]
+        binary, seconds, log = build(design, files + bench, folder, arguments.jobs)
+        build_seconds += seconds
+        if binary is None:
+            fail(f"{name}: verilator stopped, see {relative(log)}")
+        binaries.append((name, folder, binary))
 
-    if arguments.expect == "pass":
-        if verdict != "BENCH PASS":
-            fail(label, f"{where}: BENCH FAIL, see {os.path.relpath(log, ROOT)}")
-        print(f"{label}: {where}: BENCH PASS, {len(reports)} reports, {len(changed)} locked at a counter of 16 to 62, "
-              f"{times}: PASS")
-        return 0
+    # every case on every source, one run per job
+    started = time.time()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = []
+        for name, folder, binary in binaries:
+            for case, plusargs in runs:
+                log = os.path.join(folder, f"{case}.log")
+                futures.append((name, case, pool.submit(run_case, binary, plusargs, log, arguments.timeout)))
+        results = [(name, case, future.result()) for name, case, future in futures]
+    run_seconds = time.time() - started
 
-    # the bench prints at most MISMATCH_LIMIT mismatches before it stops
-    mismatches = [MISMATCH.match(line) for line in lines if line.startswith("MISMATCH")]
-    others = [line for line in lines if line.startswith("ASSERTION")]
-    if verdict != "BENCH FAIL":
-        fail(label, f"{where}: BENCH PASS, but {len(changed)} reports must differ in the lock bit")
-    if others:
-        fail(label, f"{where}: {others[0]}")
-    if not mismatches or not all(mismatches):
-        fail(label, f"{where}: BENCH FAIL without readable MISMATCH lines, see {os.path.relpath(log, ROOT)}")
-    for found in mismatches:
-        port, expected, got = found[2], int(found[3], 16), int(found[4], 16)
-        if port != REPORT_PORT or expected ^ got != LOCK_BIT or not expected & LOCK_BIT:
-            fail(label, f"{where}: {found[0]} is not a lock bit of a report that release 1.1 sets")
-    cycles = [int(found[1]) for found in mismatches]
-    if cycles != changed[:MISMATCH_LIMIT]:
-        fail(label, f"{where}: mismatches in cycles {cycles}, expected {changed[:MISMATCH_LIMIT]}")
-    print(f"{label}: {where}: BENCH FAIL with {len(mismatches)} mismatches, each on {REPORT_PORT} in bit 3 alone, "
-          f"in the cycles of the {len(changed)} reports locked at a counter of 16 to 62, {times}: PASS")
-    return 0
+    passed = 0
+    for name, case, (good, text, seconds) in results:
+        passed += good
+        print(f"  {name} {case}: {text}, {seconds:.0f} s")
+    verdict = "PASS" if passed == len(results) and results else "FAIL"
+    names = ", ".join(name for name, _, _ in binaries)
+    print(f"{LABEL}: {passed} of {len(results)} runs pass on {names}, build {build_seconds:.0f} s, "
+          f"runs {run_seconds:.0f} s on {arguments.jobs} jobs: {verdict}")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":

@@ -65,7 +65,7 @@ spares:
 	@mkdir -p $(MEASURE)
 	@log=$(MEASURE)/spares.log; \
 	openroad -no_splash -python flow/spare_check.py $(MEASURE_DB) $(MEASURE_SPARE_LIST) > $$log 2>&1; status=$$?; \
-	grep -E '^(groups|group |g[0-9]|distance|flop|spares)' $$log; \
+	grep -E '^(groups|group |g[0-9]|distance|flop|spare|a site|no logic)' $$log; \
 	tail -n 1 $$log | grep -q '^spares: .*: PASS$$' && test $$status -eq 0 || { echo "spares: FAIL, see $$log"; exit 1; }
 
 spares-selftest:

@@ -241,4 +241,4 @@ for problem in problems:
 if problems:
     finish(1, f"spares: FAIL, {len(problems)} problems, first: {problems[0]}")
 finish(0, f"spares: {len(groups)} groups, {len(found)} cells, inputs tied, outputs open, flops on clk chains, "
-          f"{len(samples)} sites within {DISTANCE_LIMIT_UM:.0f} um of each kind: PASS")
+          f"{len(samples)} points of the logic area, 1 um apart along the rows, within {DISTANCE_LIMIT_UM:.0f} um of each kind: PASS")

@@ -277,7 +277,15 @@ if {!$added && !$clock_changes} {
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design_helper
+
+  # The resizer leaves the scan_en tree alone while the constraints hold
+  # scan_en at 0, but sign-off reads its slew in both modes: a net of 122 SE
+  # loads read 354 ps at SS on its routed wires in run r20, 326 ps on its
+  # global route, against 320 ps. The tree is repaired live, with a margin
+  # for the detailed route.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_en]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -192,6 +192,16 @@ foreach chain $chains {
   puts "scan chain $index: [llength $chain] flops"
   incr index
 }
-foreach net [lsort -unique $idle] {
-  remove_idle_tie $net
+
+# The tie nets are taken in the order of their names. A sort of the handles
+# would follow the objects' addresses, which shift with the size of the
+# environment, and the order of the deletions reaches the ids of later cells.
+set idle_nets [dict create]
+foreach net $idle {
+  if {$net ne "NULL"} {
+    dict set idle_nets [$net getName] $net
+  }
+}
+foreach name [lsort [dict keys $idle_nets]] {
+  remove_idle_tie [dict get $idle_nets $name]
 }

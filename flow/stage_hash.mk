@@ -1,7 +1,8 @@
 .PHONY: stage-hashes stage-hashes-compare
 
-# hashes of every stage's netlist, cell places, guides and wires, so that two
-# builds can be compared stage by stage; the eco results are hashed when present
+# hashes of each stage's netlist, cell places, guides, wires and database
+# file, to compare two builds stage by stage. The eco results are hashed when
+# they exist.
 STAGE_HASH_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))stage_hash.py
 STAGE_HASHES = $(FLOW_WORK)/stage_hashes.txt
 STAGE_HASHES_A =

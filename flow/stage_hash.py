@@ -47,9 +47,18 @@ def file_digest(path):
     return digest
 
 
-# The detailed router takes the guides in file order, so the file is hashed as
-# written and once more with each net's segments sorted, to tell a change of
-# order from a change of segments.
+def bytes_digest(path):
+    digest = Digest()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.sha.update(block)
+            digest.count += len(block)
+    return digest
+
+
+# The detailed router takes each net's guides in the order that global routing
+# wrote them, so the file is hashed as written and once more with each net's
+# segments sorted, to tell a change of order from a change of segments.
 def guide_digests(path):
     written = file_digest(path)
     nets = {}
@@ -151,6 +160,11 @@ def database_lines(variant, stage, path):
     if wires:
         lines.append(wires.line(variant, stage, "wires"))
     database.destroy(database)
+
+    # The file's bytes come last. They can differ where every item above
+    # agrees, for example after cells were deleted in another order, and such
+    # a difference has reached the guides two stages later.
+    lines.append(bytes_digest(path).line(variant, stage, "database"))
     return lines
 
 

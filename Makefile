@@ -6,8 +6,9 @@
 NUM_CORES = 8
 
 # The math library picks its exp, log and pow by the processor's features, and
-# the global router's guides changed with that choice, so two hosts built two
-# layouts. Every tool here runs with the plain variants on every host.
+# their last bit differs for about one input in 1,400. Placement and global
+# routing did not change with that choice, and the later stages were not tried
+# under it, so every tool runs with the plain variants on every host.
 export GLIBC_TUNABLES = glibc.cpu.hwcaps=-AVX2,-FMA
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bcdr/base

@@ -34,4 +34,11 @@ r17 4e9bc0b, --release (1.0)     GDS, SIGNOFF PASS +3.6    0         +5.1   0   
 r18 8a57f04, --record, 1.0 and   GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r18_lock_qualification
     the ECO of 1.1 on it
 r19 8a57f04, --release (1.1)     GDS, SIGNOFF PASS +3.6    0         +5.1   0        0     10,306    r18_lock_qualification
+r20 f47f35b (2.0, spares), in    GDS, sign-off     +5.0    0         +4.7   0        0     10,452    r20_release_2_0
+    the project's checkout       FAIL (slew)
+r21 f3033ff, stage by stage      global route      n/a     n/a       n/a    0        n/a   10,306    r21_repeatability
+    under host differences
+r22 78c595b, clean clone,        ECO timing round, n/a     n/a       n/a    0        0     n/a       r20_release_2_0
+    daddfe0 from the timing      stopped
+    round on
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -24,7 +24,8 @@ swapped = 0
 candidates = 0
 for inst in block.getInsts():
     name = inst.getMaster().getName()
-    if not name.endswith("_ASAP7_75t_L") or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+    # spare gates are dont_touch, and the database refuses to change them
+    if not name.endswith("_ASAP7_75t_L") or name.startswith(("TAPCELL", "FILLER", "DECAP")) or inst.isDoNotTouch():
         continue
     candidates += 1
     twin = database.findMaster(name[:-1] + "SL")

@@ -134,8 +134,11 @@ SIGNOFF_OUT = $(CURDIR)/build/signoff/full
 FINAL_RESULTS = $(ECO_RESULTS)
 SIGNOFF_ARGS =
 
+# SIGNOFF_CLEAN= keeps the stages whose inputs are unchanged, to resume a build
+SIGNOFF_CLEAN = clean-flow
+
 signoff:
-	$(MAKE) clean-flow
+	$(if $(SIGNOFF_CLEAN),$(MAKE) $(SIGNOFF_CLEAN))
 	$(MAKE) final $(FLOW_WORK)/settings.tcl
 	@status=0; \
 	$(MAKE) stage-hashes || status=1; \

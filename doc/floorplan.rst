@@ -100,8 +100,8 @@ global placement gets two groups, one in each half, because most late fixes are 
 (grant queue, state manager, burst timer, loop filter and NCO, burst report, register file and ring node) and
 not in the wide, regular interpolator datapath. No group stands in an SRAM's 2 um halo or in the 10 um channel at
 its pin edge, which the hold buffers of the SRAM inputs need. The SRAM band therefore holds groups only east of
-the baseline SRAM. This gives 60 groups of 15 cells, 900 cells or 1.7% of the 52,695 logic cells, which the
-flow adds after synthesis, so the sign-off's cell count does not include them.
+the baseline SRAM. On release 2.0's placement this gives 59 groups of 15 cells, 885 cells or 1.7% of the 52,695
+logic cells (run r23). The flow adds them after synthesis, so the sign-off's cell count does not include them.
 
 Mix. flow/spare_mix.py counts the cell types in the fan-in cones of the control units' registers. Of the 22,597
 cells in those cones, inverters take 15%, AO21 14%, NOR2 11%, XOR2 10%, AND2 9%, NAND2 8%, OA21, AOI21 and
@@ -132,8 +132,9 @@ from the tree like any ungated register, so its clock pin is timed and balanced 
 new clock wiring. Its D pin is tied, so it is a constrained endpoint with a constant input, not an
 unconstrained one. It is a scan flop on one of the eight ``clk`` chains, with SE on ``scan_en``, and the scan
 stitcher orders it by location with the other flops. A fix that uses it therefore leaves the chains as they
-are and adds no unscanned flop; only its D pin and its QN loads change. The 60 spare flops lengthen the
-``clk`` chains by 7 or 8 flops each, which the scan shift simulation and the chain check read from the layout.
+are and adds no unscanned flop; only its D pin and its QN loads change. The 59 spare flops lengthen the eight
+``clk`` chains from 685 to 692 or 693 flops, which the scan shift simulation and the chain check read from the
+layout.
 
 Names follow group and kind, spare_gNN_KIND_I (spare_g07_nand2_1 is the first NAND2 of group 7), so an ECO
 script finds them by query. ``make spares`` (flow/spare_check.py) reads the final layout and fails unless every
@@ -166,6 +167,8 @@ Worst paths                     reported only: five worst setup and hold paths  
                                 per mode and corner, worst through an SRAM
 Scan enable                     every SE pin driven from scan_en, hold-off       flow/scan_enable.tcl
                                 under half the 10 ns test period
+Spare cells                     every spare as made, tied, unloaded, flops on    flow/spare_check.py
+                                ``clk`` chains, within 18 um of every site
 =============================== ================================================ ===============================
 
 The 65% ceiling leaves the margin that the router needed at this cell count, and the lead window reads the plan's

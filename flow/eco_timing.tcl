@@ -271,7 +271,6 @@ if {!$added && !$clock_changes} {
   # Slew and capacitance on the new global routes, which nothing after this
   # route repairs: a net of 84 loads reached 368 ps on its routed wires in run
   # r13, and 354 ps on its global route.
-  global_route -start_incremental
   estimate_parasitics -global_routing
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -296,13 +295,25 @@ if {!$added && !$clock_changes} {
     }
   }
   puts "repair after the new global route: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added"
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      puts "repair: [$inst getName] ([[$inst getMaster] getName]) on [[[$inst findITerm A] getNet] getName]"
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   global_connect
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing_repair.rpt
+
+  # Routed globally once more from the start: after an incremental route
+  # around these buffers in run r23, the detailed router found a moved clock
+  # buffer's output without a guide (DRT-0222).
+  if {[llength [$block getInsts]] > [dict size $placed]} {
+    global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS] \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing_repair.rpt
+  }
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_timing.log \

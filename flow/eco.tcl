@@ -92,6 +92,24 @@ puts "clock buffers moved up: [llength $moves]"
 # merges two nets, which the incremental router does not follow (GRT-0013).
 repair_timing_helper -skip_gate_cloning -skip_buffer_removal
 
+# Slew on the routed wires, with scan_en live as it is in this round. The
+# constraints of the timing round hold scan_en at 0, and the resizer leaves a
+# constant net alone, but sign-off reads the tree's slew in both modes: a net
+# of 122 SE loads reached 354 ps at SS in run r20, against 320 ps. The margin
+# covers the second routing of the timing round. A repair there, after its
+# clock moves, left a moved clock buffer's output without a guide (DRT-0222,
+# run r23).
+set timed [dict create]
+foreach inst [$block getInsts] {
+  dict set timed [$inst getName] 1
+}
+repair_design -slew_margin 20 -verbose
+foreach inst [$block getInsts] {
+  if {![dict exists $timed [$inst getName]]} {
+    puts "slew repair: [$inst getName] ([[$inst getMaster] getName]) on [[[$inst findITerm A] getNet] getName]"
+  }
+}
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {

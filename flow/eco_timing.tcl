@@ -271,20 +271,13 @@ if {!$added && !$clock_changes} {
   # Slew and capacitance on the new global routes, which nothing after this
   # route repairs: a net of 84 loads reached 368 ps on its routed wires in run
   # r13, and 354 ps on its global route.
+  global_route -start_incremental
   estimate_parasitics -global_routing
   set placed [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [[$inst getMaster] getName]
   }
-
-  # The resizer leaves the scan_en tree alone while the constraints hold
-  # scan_en at 0, but sign-off reads its slew in both modes: a net of 122 SE
-  # loads read 354 ps at SS on its routed wires in run r20, 326 ps on its
-  # global route, against 320 ps. The tree is repaired live, with a margin
-  # for the detailed route.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  repair_design_helper
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -295,25 +288,13 @@ if {!$added && !$clock_changes} {
     }
   }
   puts "repair after the new global route: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added"
-  foreach inst [$block getInsts] {
-    if {![dict exists $placed [$inst getName]]} {
-      puts "repair: [$inst getName] ([[$inst getMaster] getName]) on [[[$inst findITerm A] getNet] getName]"
-    }
-  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   global_connect
-
-  # Routed globally once more from the start: after an incremental route
-  # around these buffers in run r23, the detailed router found a moved clock
-  # buffer's output without a guide (DRT-0222).
-  if {[llength [$block getInsts]] > [dict size $placed]} {
-    global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS] \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing_repair.rpt
-  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing_repair.rpt
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_timing.log \

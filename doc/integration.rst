@@ -112,18 +112,33 @@ The SRAM views are FakeRAM models with a typical corner only. The flow and the s
 corner with those typical delays and a derate of 10%, so every timing figure through an SRAM, in the block's
 reports and in its Liberty models, is an estimate that a characterised SRAM must confirm.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells for fixes in the metal layers alone. Each group holds two INVx2, one
+BUFx4f, one each of NAND2x1, NOR2x1, AND2x2, OA21x2, AOI21x1, OAI21x1 and XOR2x1, two AO21x1, and one SDFHx1,
+all LVT, with two TIELOx1 cells that hold every spare input low. A spare is named spare_gNN_KIND_I, for example
+spare_g07_nand2_1 or spare_g12_sdfh_1, with the kinds inv, buf, nand2, nor2, ao21, and2, oa21, aoi21, oai21,
+xor2, sdfh and tielo. The floorplan document gives the reasons for the mix, the count and the spread.
+
+A fix that uses a spare gate must clear its dont_touch flag first, detach its inputs from the tie net and
+connect them and its output to the nets of the fix. The spare flops are already scan flops on the ``clk``
+chains and clocked from the ``clk`` tree, so a fix connects only their D pin and adds loads to their QN, whose
+chain link stays in place. The tie cells stay, and the spare inputs that a fix leaves alone stay on them.
+
+SPARE_MAP
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1's final layout into build/handoff. Each Liberty model is written
-in a session that loads only its own corner and mode, because with both corners loaded the fast model takes the
-slow clock-to-output delays and hides hold misses at the chip level.
+``make handoff`` writes the views of the final layout into build/handoff. Each Liberty model is written in a
+session that loads only its own corner and mode, because with both corners loaded the fast model takes the slow
+clock-to-output delays and hides hold misses at the chip level.
 
-Release 1.1 is a drop-in replacement for release 1.0. Its LEF equals release 1.0's byte for byte (``make
-lef-equal``), and its ports, pins, outline, clock tree and cell placement are release 1.0's. Only the lock bit of
-the burst report follows the new rule (interface description, burst report). The ECO's gate lies between two
-registers inside the block, and the Liberty models of the two releases differ in the area, by the gate's, and in
-a few arcs by at most 0.05 ps (run r18).
+Release 2.0 keeps the outline, the pins and their order, the SRAM places and the power grid of release 1.x.
+Its LEF has the same outline and the same pin shapes as release 1.1's (``make lef-check
+LEF_REFERENCE=FILE``, run r23), and only the blockages inside differ. Its timing models follow from a new
+layout, so the chip's timing must be read again with them.
 
 =========================== ===================================================================================
 File                        Contents

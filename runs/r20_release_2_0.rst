@@ -86,13 +86,21 @@ The sign-off of r20's layout failed in one check besides the record (whose wire 
 The 63 pins hang on one net of the ``scan_en`` tree, a BUFx10 with 122 SE loads spread over 34 x 19 um of the
 state channel, none of them a spare. The timing round already repairs slew on the new global route, but it
 reads the functional constraints, which hold ``scan_en`` at 0, and the resizer leaves a constant net alone. On
-the global route the net read 326 ps, on its routed wires 354 ps. The timing round now repairs with ``scan_en``
-live and a slew margin of 20% (daddfe0). On r20's clock-round layout that repair found 7 nets and added 13
-buffers, and in run r22 the same::
+the global route the net read 326 ps, on its routed wires 354 ps. daddfe0 made that repair with ``scan_en``
+live and a slew margin of 20%. On r20's clock-round layout it found 7 nets and added 13 buffers, and in run r22
+the same::
 
   [INFO RSZ-0034] Found 7 slew violations.
   [INFO RSZ-0038] Inserted 13 buffers in 7 nets.
   repair after the new global route: 13 cells added
+
+In run r23 the detailed route of the timing round then stopped with
+``[ERROR DRT-0222] Pin clkbuf_4_10__f_u_interpolator.lane\[8\].u_lane.lane_clk/Y is not visited by any guide``,
+on the far-sink buffer that the same round had moved one tree level up. A full global route in place of the
+incremental one (77e26be) stopped the same way, and the 13 buffers were all on ``scan_en`` and data nets, so the
+cause lies in the legalization or routing of new cells after the round's clock moves, and was not traced
+further. The repair moved to the clock round (218c22d), which already times ``scan_en`` live, repairs timing on
+the routed parasitics and legalizes and routes its new cells, and the timing round is as before.
 
 r20's other figures, on the layout without that repair: setup +5.0 ps at SS (``u_loop_filter.kp[3]`` to
 ``u_loop_filter.correction_update[3]``), hold +4.7 ps at FF (``u_register_file.access_data[26]`` to

@@ -9,17 +9,14 @@ clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, ful
 
 <img src="runs/img/r15_final_small.png" alt="bcdr routed, run r15" width="420">
 
-The routed block of run r15: the four SRAMs in the south band, the logic above them, M5 to M7 straps over all.
+The routed block of run r15 (release 1.0): the four SRAMs in the south band, the logic above them, M5 to M7
+straps over all.
 
-**Status: signed off, release 1.1.** Release 1.1 (below) reports a burst locked when its lock counter is at least
-16 in the burst's last cycle, where release 1.0 asked for 63. It is an ECO on release 1.0's final database: one
-OR2 gate, four nets routed again, nothing moved. Run r18, `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 8a57f04, rebuilt release 1.0 and the ECO, and both sign-off configurations gave SIGNOFF PASS with
-every own script passing on both layouts. Run r19, `make signoff SIGNOFF_ARGS=--release` of the same commit,
-passed both with nothing open. Release 1.0 (runs r15 and r17) stays signed off and is rebuilt by the same
-`make signoff`. The margins are small (3.6 ps of setup at SS, 5.1 ps of hold at FF), and every timing figure
-through an SRAM rests on the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen
-(specification, section RTL freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+**Status: release 1.1 signed off; release 2.0 in implementation.** Release 1.1 is the signed-off release. Release 2.0, which takes release 1.1's lock rule into
+the RTL and adds spare cells for metal-only fixes, is implemented in this checkout and not yet signed off: its
+record run and its release run are still to be completed (runs/r20_release_2_0.rst). The figures below are
+release 1.1's (run r18). The RTL and the outline are frozen (specification, section RTL freeze): a die of
+161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
@@ -55,129 +52,112 @@ through an SRAM rests on the SRAMs' typical-only view and is an estimate. The RT
 | Frozen layout (ECO) | ports, pins, pin order, outline, clock tree and placement of release 1.0 | 0 changes; 1 cell added, 0 removed, 0 moved, 4 nets rerouted; LEF equal to release 1.0's | r18 |
 | Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs, 0.59 mW leakage, at TT | r18 |
 
-The figures are release 1.1's, from `signoff run signoff/bcdr_lock_qualification.toml` and the own scripts on
-its layout in run r18. Release 1.0's figures of run r15 are the same where none is given beside them. Bench
+The figures are release 1.1's, from that release's sign-off configuration and the own scripts on its layout in
+run r18. Release 1.0's figures of run r15 are the same where none is given beside them. Bench
 figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit that
 last changed rtl/ or tests/cases/, and from the sign-off of the patched design. Layout figures come from the run
 records in runs/, signed-off figures from the whole `signoff run` of the run named.
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is commit 8a57f04. It changes one rule: a burst is reported locked when its lock counter is at least
-16 in the burst's last cycle, where release 1.0 asked for 63. The counter steps once a cycle in tracking, so
-release 1.0 reported no burst locked that tracked for fewer than 63 cycles, some 740 symbols after its preamble,
-and short upstream bursts of a few hundred symbols down to the 64-symbol minimum never were, however small their
-timing error. Sixteen updates take some 190 symbols. The counter, its saturation at 63 and its clearing are
-unchanged (specification, section Lock and error energy).
+Release 2.0 is a new implementation of the function of release 1.1 on the floorplan of release 1.x, with spare
+cells for later fixes in the metal layers alone.
 
-The change is an ECO on release 1.0's signed-off database, and rtl/, model/, tests/cases/ and the flow scripts
-keep release 1.0, so `make` still rebuilds that database:
+The lock rule in the source. rtl/, model/ and the case generator report a burst locked when its lock counter is
+at least 16 in the burst's last cycle, as release 1.1 did by an ECO on release 1.0's routed database. The case
+lock_qualification is a regular bench case, and every case was regenerated from the model. Before release
+1.1's patches and its ECO script, make targets and sign-off configuration were removed, the compare of the
+regenerated cases with release 1.0's ran once more: they differ only in the lock bit of the 9 of 421 reports
+whose counter ended at 16 to 62 (runs/r20_release_2_0.rst). The window routing of touched nets and the change
+listing stay in flow/ for the metal-only ECO.
 
-| Part | Where |
-|---|---|
-| The rule in the RTL, the model and the case generator, as patches | eco/lock_qualification/ |
-| Patched copy, its cases regenerated, compared with release 1.0's and run on both RTLs | `make eco-sources`, `make eco-cases-compare`, `make eco-case` |
-| Patched RTL synthesized with the frozen settings (the equivalence reference) | `make lock`, flow variant lock_qualification |
-| The ECO on release 1.0's final database, then fill, final report and GDS | flow/eco_lock_qualification.tcl, `make lock` |
-| Sign-off configuration with the frozen table and the ECO's goals | signoff/bcdr_lock_qualification.toml |
-| Hand-off views of release 1.1, and its LEF against release 1.0's | `make handoff`, `make lef-equal` |
+Spare cells. flow/spares.tcl places 59 groups of 15 cells after global placement, one in each 17 x 16 um tile
+of the logic area and two where the control units' registers are dense, none in an SRAM's halo or pin channel.
+A group holds the gates that the control logic uses most (NAND2, NOR2, AND2, two AO21, OA21, AOI21, OAI21,
+XOR2), two inverters, a BUFx4f, a scan flop on the `clk` tree and chains, and two tie cells. Every logic-area
+point lies within 14.6 (run r20) um of a spare of each kind, against the 18 um that a fix may travel at 941 ps. The
+floorplan document derives the mix, the count and the spread, and the integration notes give the names and the
+map. `make spares` holds the final layout to them.
 
-The ECO script finds the lock cone by query: the report's lock register takes the reset qualifier ANDed with the
-counter's all-ones decode, which also feeds the counter's saturation and stays. One OR2 of counter bits 4 and 5,
-taken from the decode's own inverters, now drives the AND's decode input. It stands on three fillers next to
-its load, and no other cell moves. The four touched nets are routed in a scratch session of their own, with
-every other wire within 10 um held as fixed shapes, and their wires are written back into the database, because
-the detailed router routes every net of a routed database again. From run r18:
+Other changes:
 
-| Figure (frozen check) | Plan (goal) | Release 1.1 |
-|---|---|---|
-| cells_added | 1 | 1 (eco_lock_qualifier, OR2x2) |
-| cells_removed | 0 | 0 (three fillers made room; the check does not count fillers) |
-| cells_moved | 0 | 0 |
-| nets_rerouted | 4 | 4 (the new net, the two counter bits, the decode) |
-| ports, pins, pin order, outline, clock tree, placement | kept | 0 changes each |
+- The clock round of the ECO stage repairs the slew of the `scan_en` tree, which the resizer had left alone because the
+  functional constraints hold `scan_en` at 0. In run r20 one of its nets reached 354 ps against 320 ps.
+- The scan stitcher removed its idle tie cells in an order that followed memory addresses, which shift with
+  the size of the environment. A clean build of f3033ff on another host differed from the runs here for that
+  reason (runs/r21_repeatability.rst). The order now follows the nets' names, and two clean builds of one
+  commit from clones at paths of different lengths gave byte-identical databases through detailed routing and the ECO clock round (run r24).
+- `make netlist-cases` runs every bench case on a gate-level netlist. Its earlier version failed on a
+  synthesized netlist because Verilator ran the kit's flop models with blocking updates, so data passed a
+  synchronizer in one cycle; the harness now models flops, latches and clock gates with updates at the end of
+  the edge. It passes on the synthesized and the final netlist of release 2.0 and fails, as it must, on a copy
+  with the lock gate inverted.
+- Stage hashes of every build (`make stage-hashes`) allow two builds to be compared stage by stage.
 
-The lock path gains 1.3 ps of hold at FF (14.2 ps to 15.5 ps). A NAND2 on the counter's QN pins, tried first, left
-3.3 ps. The block's worst setup and hold and every other figure of the table above are release 1.0's.
+Closed in release 2.0: the lock rule in rtl/, spare cells with their check and picture, the traced netlist
+harness, the repeatability finding and its fix in the project's scripts, and the hand-off views of the new
+layout with the model and LEF checks.
 
-`make signoff` builds release 1.0 and the ECO from nothing and runs `signoff run` on signoff/bcdr.toml and on
-signoff/bcdr_lock_qualification.toml, the own scripts on both layouts, the hand-off of both, the model and LEF
-checks and the LEF equality, and fails if any of them fails. Run r18 (`--record`) and run r19 (`--release`) of
-8a57f04, each in a clean clone with an empty build folder, gave SIGNOFF PASS on both configurations, with nothing
-open at `--release`, and every own script passed (runs/r18_lock_qualification.rst). The new case
-lock_qualification, whose bursts end with the counter at 0, 15, 16, 17, 40, 62 and 63 and two of which return to 0
-late in tracking, is bit-exact on the patched RTL and, in the sign-off's gate-level runs, on the ECO's final
-netlist. On release 1.0's RTL it fails in the lock bit of the five reports that end between 16 and 62, and
-nowhere else.
+Open in release 2.0:
 
-Open in release 1.1, beyond release 1.0's list below:
-
-- The window routing holds the wires near the touched nets as special wiring in a scratch DEF, with the
-  router's patches grown to an even width. The routed result passed the sign-off's routing and DRC checks, but
-  the held shapes are an approximation of the real ones.
-- `make eco-case-netlist`, an own Verilator run of the new case on a gate-level netlist, failed on a
-  synthesized netlist of release 1.0 with the platform's cell models (a symbol mismatch from the first burst).
-  The cause was not traced. The new case on the ECO's final netlist rests on the sign-off's gate-level runs.
-- The release run r19 ran beside the record run r18 on the same commit, so it compared release 1.1 with figures
-  recorded by a trial sign-off of the same layout, which r18 then recorded again unchanged.
-
-## Release 1.0
-
-Release 1.0 is commit 4e9bc0b. Run r17, `make signoff SIGNOFF_ARGS=--release` in a clean clone of that commit
-beside the project's checkout with an empty build folder, gave SIGNOFF PASS with nothing open and the record
-check against run r15's figures in runs/signoff.csv. Every own script passed, and `make handoff`, `make
-model-check` and `make lef-check` completed and passed on the same layout (runs/r17_release.rst). The targets
-table gives the figures of run r15, whose layout r17 built again byte for byte.
-
-Closed in this release:
-
-| Item | Where |
-|---|---|
-| Every target of the table above | runs r15 and r17 |
-| Hand-off views: GDS, LEF, netlist, SPEF, SDC of both modes, Liberty max and min at SS and FF for func and shift | `make handoff` |
-| Liberty models within 3 ps of the flat block for every port group, corner and mode; LEF pins and straps as planned | `make model-check`, `make lef-check` |
-| Accumulator loop slack at SS and FF, preload path included; back-to-back bursts at minimum guard | runs/r17_release.rst |
-| Integration notes: clocks, port arcs, power, straps and feed points, keep-outs, scan, resets, SRAM views, ring addresses | doc/integration.rst |
-
-Open, or resting on estimates:
-
+- Release 2.0 is not yet signed off. Its record run (`make signoff SIGNOFF_ARGS=--record` in a clean clone)
+  and the `--release` run in a second clean clone after it are still to be completed. Release 1.1 stays the
+  signed-off release until then.
 - Every timing figure through an SRAM rests on the typical-only FakeRAM view with a 10% derate and is an
-  estimate, among them the block's worst hold (+5.1 ps at FF, the baseline SRAM's write data) and the SRAM
-  clock leads. Power and IR drop assume 3 mW for each SRAM.
-- The margins are small: setup +3.6 ps at SS, hold +5.1 ps at FF.
-- The Liberty models' clock-to-output is exact at the 10 fF load of the constraints and up to 3.9 ps off at
-  25 fF (integration notes, section Model check). The model check compares port groups, and a single port can differ by up to 2 ps. The `scan_en` arcs
-  into the `ring_clk` flops are 56.5 ps optimistic at SS and are not compared.
+  estimate, among them the SRAM clock leads and the worst hold at an SRAM pin. Power and IR drop assume 3 mW
+  for each SRAM.
+- The margins are small: in run r20, before the slew fix, setup +5.0 ps at SS and hold +4.7 ps at FF, and release 1.1 has +3.6 and +5.1 ps.
+- The spare cells are placed and checked, but no fix has used them yet; the metal-only ECO that does is the next
+  release. The window routing of touched nets holds nearby wires as special-wiring approximations.
+- The netlist-case harness starts from a zero state only; the sign-off's gate-level runs cover random and
+  all-ones starts.
+- Two builds from clones at paths of different lengths agreed byte for byte through detailed routing and the ECO clock round (runs r23 and r24). Another host was not available;
+  its processor's math variants are pinned by the Makefile, which no run showed to be needed.
+- The Liberty models' clock-to-output is exact at the 10 fF load of the constraints and a few ps off at 25 fF
+  (integration notes, section Model check). The model check compares port groups, not single ports. The
+  `scan_en` arcs into the `ring_clk` flops are optimistic and are not compared.
 - The sign-off does not time the `scan_en` tree, since both modes hold it constant. `make scan-enable` measures
-  it.
+  it, and the clock round now repairs its slew.
 - Power is analysed at TT only and without glitch power. Leakage at SS was not analysed.
-- The sign-off's DRC deck ran on 41 of the die's 204 windows. LVS traces the GDS's metal to the cells' pins,
+- The sign-off's DRC deck runs on a sample of the die's windows. LVS traces the GDS's metal to the cells' pins,
   since the kit has no LVS deck, and the SRAMs are black boxes in the GDS.
 - Equivalence is proven with `scan_en` at 0 only.
 - The drain-count mutant survives the sign-off's mutant check. The project's clock-gate test kills it.
-- The flow repeated exactly in r15, r16 and r17, but once (r11 to r12) the global router wrote one clock net's
-  guides in another order from identical input. The cause was not traced.
+
+## Release history
+
+| Release | Commit | Change | Rebuilt and signed off from a clean checkout of that commit by |
+|---|---|---|---|
+| 1.0 | 4e9bc0b | first release | `make signoff SIGNOFF_ARGS=--release` (run r17) |
+| 1.1 | 8a57f04 | burst reported locked at a lock counter of 16 or more, as an ECO on release 1.0's routed database | `make signoff SIGNOFF_ARGS=--release`, which rebuilds release 1.0 and the ECO and signs off both (run r19) |
+| 2.0 | not yet released | release 1.1's rule in the RTL, spare-cell groups, a new implementation on the same floorplan | `make signoff SIGNOFF_ARGS=--record`, then `--release` in a second clean clone |
+
+Each command runs in a clean clone of the commit, placed beside the project's checkout so that the locked limits
+are found, with build/ empty. Releases 1.0 and 1.1 predate the fix of the scan stitcher's order, so they
+rebuild their layouts byte for byte only where the environment gives the tools the same heap layout, as it did
+for runs r15 to r19 here. A clean build of f3033ff on another host gave a different layout of release 1.0 and
+1.1 (setup +5.2 ps, hold +3.9 ps, also SIGNOFF PASS), and runs/r21_repeatability.rst traces it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, floorplan and power, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file; wrappers for the SRAMs, clock gates and synchronizers |
 | model/ | bit-exact Python reference model and the generator of the bench cases |
 | tb/ | self-checking testbench |
-| tests/cases/ | generated bench cases (model/gen_cases.py writes them) |
+| tests/cases/ | generated bench cases (model/gen_cases.py writes them) and the inputs of the scripts' selftests |
+| tests/ | the project's own simulations: reset, clock gates, synchronizer latency, scan shift, netlist cases |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | OpenROAD-flow-scripts configuration and the project's hooks |
-| signoff/ | sign-off configurations of both releases, locked limits and the pending list |
-| eco/ | release 1.1's patches, its design file for the sign-off and its case scripts |
+| flow/ | OpenROAD-flow-scripts configuration and the project's hooks, ECO and measurement scripts |
+| signoff/ | sign-off configuration, locked limits, power settings and the pending list |
 | runs/ | run table and records |
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off of record: only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with its asap7 platform in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout (for the layout picture) and Python 3 with NumPy.
+Icarus Verilog, KLayout (for the layout pictures) and Python 3 with NumPy.
 
 ## Test
 
@@ -186,32 +166,33 @@ Icarus Verilog, KLayout (for the layout picture) and Python 3 with NumPy.
 runs `make ci`: the case files are regenerated and compared, `signoff run signoff/bcdr.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset simulation, the clock-gate test and its run on the
 drain-count mutant, which must fail, the synchronizer skew test, the flow through global placement with its
-constraint, floorplan and scan checks and `signoff run --early` on the placed database, and
-`make measure-selftest`, in which each of the project's own layout scripts must fail on a bad input, and
-`make eco-ci` for release 1.1.
+constraint, floorplan and scan checks and `signoff run --early` on the placed database, `make
+measure-selftest`, in which each of the project's own layout scripts must fail on a bad input, and every bench
+case on the synthesized netlist.
 
 ## Build
 
 | Command | Does |
 |---|---|
 | `make cases` | regenerate tests/cases from the model |
-| `make synth`, `make floorplan`, `make place` | the flow through global placement into build/flow |
+| `make synth`, `make floorplan`, `make place` | the flow through global placement into build/flow, the spare groups and scan chains included |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make cts`, `make route` | clock tree with the SRAM clock plan and repair, global and detailed routing |
-| `make final` (`make eco`) | release 1.0: the two ECO rounds on the routed database (clock, then timing), fill, final report and GDS, in the flow variant eco |
-| `make lock` | release 1.1: the patched RTL's synthesis and the lock qualification ECO on release 1.0's final database, fill, final report and GDS, in the flow variant lock_qualification |
-| `make signoff` | every stage of both releases from nothing, then for each release `signoff run` (signoff/bcdr.toml, signoff/bcdr_lock_qualification.toml), `make measure`, `make lock-path`, the hand-off and its model and LEF checks; `make measure-selftest-routed` on release 1.0, and for release 1.1 the case compare and case run and `make lef-equal` |
+| `make final` (`make eco`) | the two ECO rounds on the routed database (clock, then timing), fill, final report and GDS, in the flow variant eco |
+| `make signoff` | every stage from nothing, the stage hashes, `signoff run signoff/bcdr.toml`, `make measure`, `make lock-path`, `make spares`, the routed selftests, every bench case on the synthesized and final netlists, the hand-off and its model and LEF checks |
 | `make measure` | loop slack at SS and FF, Vt mix, utilization, insertion delay, port-register and SRAM clock figures, the worst paths of each mode and corner, scan_en timing, scan shift on the final netlist, reset simulation |
+| `make spares`, `make spares-selftest` | the spare groups on the final layout, and the same on copies with a spare output in use and a group removed, which must fail |
+| `make spare-mix` | cell types in the fan-in of the control units' registers, from which the spare mix is chosen |
 | `make measure-selftest` | each own script on a bad input |
-| `make measure-selftest-routed` | loop slack and worst paths on a copy of the final layout with one net's wires removed, and the scan_en timing with one SE pin cut, which must fail |
+| `make measure-selftest-routed` | loop slack, worst paths and the lock path on a copy of the final layout with one net's wires removed, and the scan_en timing with one SE pin cut, which must fail |
+| `make netlist-cases NETLIST=FILE`, `make netlist-cases-selftest NETLIST=FILE` | every bench case on a gate-level netlist, and the lock qualification case on a copy with the lock gate inverted, which must fail |
+| `make stage-hashes`, `make stage-hashes-compare STAGE_HASHES_A=FILE STAGE_HASHES_B=FILE` | hashes of each stage's netlist, places, guides, wires and database, and the first stage at which two builds differ |
 | `make clock-gates`, `make clock-gates-selftest` | clock-gate enables against the specification's table on every bench case, and the same on the drain-count mutant, which must fail |
 | `make sync-latency` | ring accesses under resets with every synchronizer at 2 or 3 cycles at random |
-| `make handoff` | hand-off views of release 1.1 in build/handoff: GDS, netlist, LEF, SDC and SPEF, Liberty at SS and FF for func and shift; release 1.0's with `HANDOFF=build/handoff_release_1.0 HANDOFF_RESULTS=build/flow/results/asap7/bcdr/eco` |
-| `make lef-equal`, `make lef-equal-selftest` | release 1.1's LEF against release 1.0's, byte for byte, and the same on a LEF with one pin moved, which must fail |
+| `make handoff` | hand-off views in build/handoff: GDS, netlist, LEF, SDC and SPEF, Liberty at SS and FF for func and shift |
 | `make lock-path` | setup and hold from the lock counter to the report's lock register at SS and FF |
-| `make eco-ci` | the patched copy, the compare of its cases with release 1.0's and its self-test, and the new case on both RTLs |
-| `make model-check`, `make lef-check` | each Liberty model against the flat block, and the LEF against the pin plan; each has a `-selftest` target on a bad view |
-| `make picture`, `make picture-final`, `make picture-lock` | placement and routed-layout pictures, and close pictures of the lock qualification ECO |
+| `make model-check`, `make lef-check` | each Liberty model against the flat block, and the LEF against the pin plan (with `LEF_REFERENCE=FILE` also against an earlier release's outline and pins); each has a `-selftest` target on a bad view |
+| `make picture`, `make picture-final`, `make picture-spares` | placement and routed-layout pictures, and the routed layout with the spare groups marked |
 | `make power-sources` | the IR-drop feed points (signoff/bcdr.power.toml) from the power grid |
 
 build/ holds every generated file and is never committed. `make signoff SIGNOFF_ARGS=--record` also writes

@@ -128,25 +128,25 @@ chain link stays in place. The tie cells stay, and the spare inputs that a fix l
 
 The groups stand at these centres on the layout of run r20, as ``make spares`` printed them:
 
-================== ================== ================== ==================
-Group  centre (um) Group  centre (um) Group  centre (um) Group  centre (um)
-================== ================== ================== ==================
-g00  (121.3, 9.9)  g01  (129.9, 9.4)  g02  (138.5, 9.5)  g03  (147.9, 9.8)
-g04  (156.0, 9.9)  g05  (121.1, 25.7) g06  (129.7, 25.7) g07  (138.2, 25.7)
-g08  (147.1, 25.6) g09  (156.1, 25.8) g10  (12.3, 47.9)  g11  (46.7, 47.9)
-g12  (64.3, 47.9)  g13  (120.7, 42.0) g14  (129.8, 42.0) g15  (138.7, 42.0)
-g16  (151.6, 42.5) g17  (12.1, 57.8)  g18  (25.2, 57.8)  g19  (33.8, 57.8)
-g20  (42.5, 57.8)  g21  (51.4, 57.8)  g22  (59.8, 58.1)  g23  (68.7, 58.0)
-g24  (77.4, 57.8)  g25  (86.3, 57.7)  g26  (95.3, 57.7)  g27  (103.4, 58.0)
-g28  (116.9, 57.9) g29  (134.1, 57.8) g30  (151.7, 58.0) g31  (12.3, 74.3)
-g32  (29.3, 74.5)  g33  (46.9, 74.6)  g34  (59.9, 74.3)  g35  (68.7, 74.5)
-g36  (81.6, 74.4)  g37  (99.6, 74.4)  g38  (117.1, 74.4) g39  (134.1, 74.3)
-g40  (151.6, 74.4) g41  (12.0, 90.1)  g42  (29.6, 90.0)  g43  (46.7, 89.9)
-g44  (64.4, 90.1)  g45  (81.6, 90.0)  g46  (99.7, 90.0)  g47  (116.9, 90.0)
-g48  (134.4, 90.2) g49  (151.7, 90.0) g50  (11.9, 106.0) g51  (29.3, 106.0)
-g52  (46.7, 105.9) g53  (64.6, 106.0) g54  (81.8, 106.0) g55  (99.2, 106.0)
+=================== =================== =================== ===================
+Group  centre (um)  Group  centre (um)  Group  centre (um)  Group  centre (um)
+=================== =================== =================== ===================
+g00  (121.3, 9.9)   g01  (129.9, 9.4)   g02  (138.5, 9.5)   g03  (147.9, 9.8)
+g04  (156.0, 9.9)   g05  (121.1, 25.7)  g06  (129.7, 25.7)  g07  (138.2, 25.7)
+g08  (147.1, 25.6)  g09  (156.1, 25.8)  g10  (12.3, 47.9)   g11  (46.7, 47.9)
+g12  (64.3, 47.9)   g13  (120.7, 42.0)  g14  (129.8, 42.0)  g15  (138.7, 42.0)
+g16  (151.6, 42.5)  g17  (12.1, 57.8)   g18  (25.2, 57.8)   g19  (33.8, 57.8)
+g20  (42.5, 57.8)   g21  (51.4, 57.8)   g22  (59.8, 58.1)   g23  (68.7, 58.0)
+g24  (77.4, 57.8)   g25  (86.3, 57.7)   g26  (95.3, 57.7)   g27  (103.4, 58.0)
+g28  (116.9, 57.9)  g29  (134.1, 57.8)  g30  (151.7, 58.0)  g31  (12.3, 74.3)
+g32  (29.3, 74.5)   g33  (46.9, 74.6)   g34  (59.9, 74.3)   g35  (68.7, 74.5)
+g36  (81.6, 74.4)   g37  (99.6, 74.4)   g38  (117.1, 74.4)  g39  (134.1, 74.3)
+g40  (151.6, 74.4)  g41  (12.0, 90.1)   g42  (29.6, 90.0)   g43  (46.7, 89.9)
+g44  (64.4, 90.1)   g45  (81.6, 90.0)   g46  (99.7, 90.0)   g47  (116.9, 90.0)
+g48  (134.4, 90.2)  g49  (151.7, 90.0)  g50  (11.9, 106.0)  g51  (29.3, 106.0)
+g52  (46.7, 105.9)  g53  (64.6, 106.0)  g54  (81.8, 106.0)  g55  (99.2, 106.0)
 g56  (116.8, 106.3) g57  (134.2, 105.9) g58  (151.5, 105.9)
-================== ================== ================== ==================
+=================== =================== =================== ===================
 
 Hand-off views
 --------------

@@ -1,5 +1,5 @@
 r21: f3033ff stage by stage under other CPU counts, CPU features and environments
-================================================================================
+=================================================================================
 
 A clean ``make signoff`` of f3033ff on another host ended with setup +5.2 ps at SS (+3.6 ps here), hold
 +3.9 ps at FF (+5.1 ps), 58,026 placed cells with 339 SLVT (58,022) and 234,117 um of wire, while the runs on

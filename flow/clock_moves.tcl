@@ -53,13 +53,29 @@ proc late_far_sinks {mean limit {move_now 0}} {
   return $moves
 }
 
-# Hang each buffer of a {buffer parent late} list on its parent net.
+# Hang each buffer of a {buffer parent late} list on its parent net. A
+# driver that this leaves without loads is removed with its net: the router
+# gives a one-pin net no guide, and the detailed router then stops on the
+# driver's output (DRT-0222, run r23).
 proc move_up {moves} {
   foreach move $moves {
     lassign $move buffer parent late
     set input [$buffer findITerm A]
+    set old [$input getNet]
     $input disconnect
     $input connect $parent
     puts [format "%s: sinks %.1f ps after the mean, fed from %s now" [$buffer getName] $late [$parent getName]]
+    set loads [llength [$old getBTerms]]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$old getFirstOutput]
+    if {$loads == 0 && $driver ne "NULL"} {
+      puts "[[$driver getInst] getName]: no load left, removed with [$old getName]"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    }
   }
 }

@@ -96,9 +96,7 @@ repair_timing_helper -skip_gate_cloning -skip_buffer_removal
 # constraints of the timing round hold scan_en at 0, and the resizer leaves a
 # constant net alone, but sign-off reads the tree's slew in both modes: a net
 # of 122 SE loads reached 354 ps at SS in run r20, against 320 ps. The margin
-# covers the second routing of the timing round. A repair there, after its
-# clock moves, left a moved clock buffer's output without a guide (DRT-0222,
-# run r23).
+# covers the second routing of the timing round.
 set timed [dict create]
 foreach inst [$block getInsts] {
   dict set timed [$inst getName] 1

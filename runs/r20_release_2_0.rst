@@ -95,12 +95,15 @@ the same::
   repair after the new global route: 13 cells added
 
 In run r23 the detailed route of the timing round then stopped with
-``[ERROR DRT-0222] Pin clkbuf_4_10__f_u_interpolator.lane\[8\].u_lane.lane_clk/Y is not visited by any guide``,
-on the far-sink buffer that the same round had moved one tree level up. A full global route in place of the
-incremental one (77e26be) stopped the same way, and the 13 buffers were all on ``scan_en`` and data nets, so the
-cause lies in the legalization or routing of new cells after the round's clock moves, and was not traced
-further. The repair moved to the clock round (218c22d), which already times ``scan_en`` live, repairs timing on
-the routed parasitics and legalizes and routes its new cells, and the timing round is as before.
+``[ERROR DRT-0222] Pin clkbuf_4_10__f_u_interpolator.lane\[8\].u_lane.lane_clk/Y is not visited by any guide``.
+A full global route in place of the incremental one (77e26be) stopped the same way, and so did the timing round
+as it was before daddfe0, once the repair had moved to the clock round (218c22d), so the repair was not the
+cause. The round's clock correction had hung the far-sink buffer ``..._lane_clk_far0`` one tree level up, off
+the only output of its driver ``clkbuf_4_10__f_...``, whose net then kept one pin. The global router gives such
+a net no guide, and the detailed router stops on the pin. The move now removes a driver that it leaves without
+loads, with its net (dac8793). No move of the clock round left one, so its layout stands. The repair of the
+``scan_en`` tree stays in the clock round, which times ``scan_en`` live and repairs on the routed parasitics
+anyway.
 
 r20's other figures, on the layout without that repair: setup +5.0 ps at SS (``u_loop_filter.kp[3]`` to
 ``u_loop_filter.correction_update[3]``), hold +4.7 ps at FF (``u_register_file.access_data[26]`` to

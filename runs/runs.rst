@@ -41,4 +41,11 @@ r21 f3033ff, stage by stage      global route      n/a     n/a       n/a    0   
 r22 78c595b, clean clone,        ECO timing round, n/a     n/a       n/a    0        0     n/a       r20_release_2_0
     daddfe0 from the timing      stopped
     round on
+r23 de34f60, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0        0     10,454    r23_release_2_0
+    --record (2.0), resumed at
+    the ECO rounds with 218c22d
+    and dac8793
+r24 de34f60, clone at a path of  ECO timing round, n/a     n/a       n/a    0        0     n/a       r23_release_2_0
+    another length, 77e26be      stopped, DRT-0222
+    from the timing round
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

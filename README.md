@@ -7,56 +7,58 @@ symbols per cycle to the equalizer. Each ONU's loop state is kept in SRAM betwee
 from where that ONU ended, or from its ranging baseline. The block is one flat ASAP7 macro, top module `bcdr`,
 clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, full scan and clock gating.
 
-<img src="runs/img/r15_final_small.png" alt="bcdr routed, run r15" width="420">
+<img src="runs/img/r23_spares.png" alt="bcdr routed with its spare groups marked, run r23" width="420">
 
-The routed block of run r15 (release 1.0): the four SRAMs in the south band, the logic above them, M5 to M7
-straps over all.
+The routed block of release 2.0 (run r23): the four SRAMs in the south band, the logic above them, M5 to M7
+straps over all, and a box around each of the 59 spare-cell groups.
 
-**Status: release 1.1 signed off; release 2.0 in implementation.** Release 1.1 is the signed-off release. Release 2.0, which takes release 1.1's lock rule into
-the RTL and adds spare cells for metal-only fixes, is implemented in this checkout and not yet signed off: its
-record run and its release run are still to be completed (runs/r20_release_2_0.rst). The figures below are
-release 1.1's (run r18). The RTL and the outline are frozen (specification, section RTL freeze): a die of
-161.274 x 116.385 um and a core of 156.924 x 112.05 um.
+**Status: release 2.0 built and signed off by its record run; its release run is still to be made, so release 1.1
+stays the released block.** Release 2.0 takes release 1.1's lock rule into the RTL, adds 59 groups of spare cells
+for metal-only fixes and is implemented anew on the floorplan of release 1.x. Run r23, `make signoff
+SIGNOFF_ARGS=--record` in a clean clone, gave SIGNOFF PASS (28 passed) with the lock and goals applied, but it was
+resumed twice after faults in the ECO timing round that the commits after its start fixed
+(runs/r23_release_2_0.rst), and the `--release` run of the final commit in a second clean clone has not been made.
+The margins are small (setup +4.1 ps at SS, hold +6.1 ps at FF), and every timing figure through an SRAM rests on
+the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen (specification, section RTL
+freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 941 ps, setup slack >= 0 | +3.6 ps (func), +734.5 ps (shift) | r18 |
-| Hold, FF | >= 0 | +5.1 ps (func and shift); +12.8 ps at TT | r18 |
-| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +139.2 / +499.8 ps, hold +91.8 / +39.4 ps, preload +398.1 / +646.6 ps | r18 |
-| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r18 |
-| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r18 |
-| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r18 |
-| Port skew | limit of the sign-off clocks check (47.05 ps) | 25.8 ps | r18 |
-| Clock slew | 60 ps | 28.8 ps | r18 |
-| Data slew | 320 ps (Liberty) | 299 ps | r18 |
-| Size | about 50,000 cells | 52,695 logic cells in the synthesized netlist of the patched RTL (release 1.0: 52,326), 58,022 placed cells (release 1.0: 58,021) | r18 |
-| Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r18 |
-| Utilization | at most 65% (own limit) | 59.0% | r18 |
-| Layers | M1 to M7 | routed on M2 to M7, 43 um on M7, nothing on M8 or M9 | r18 |
-| SLVT share | <= 25% of cells | 0.52% | r18 |
-| Static IR drop | <= 2.5% per rail | 1.74% (12.2 mV) on VDD, 1.03% on VSS | r18 |
-| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 31.1 to 47.1 ps | r18 |
-| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r18 |
-| Scan | 8 chains in clk, 1 in ring_clk | 8 x 685 and 1 x 196 flops; shift simulation passes on every chain of the final netlist | r18 |
-| Scan enable | timed on the final layout (neither mode times it) | settles 258.8 ps before a clk edge, holds 225.6 ps after one, at SS | r18 |
-| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r18 |
+| Core clock, SS | 941 ps, setup slack >= 0 | +4.1 ps (func), +743.5 ps (shift) | r23 |
+| Hold, FF | >= 0 | +6.1 ps (func and shift); +6.5 ps at TT; at an SRAM pin +10.5 ps at FF (estimate) | r23 |
+| Accumulator loop, preload path included | slack >= 0 at SS and FF | setup +87.1 / +465.8 ps, hold +70.1 / +28.7 ps, preload +413.6 / +650.3 ps | r23 |
+| Ring clock | 10 ns, asynchronous | 89 crossings, all listed and passing | r23 |
+| Uncertainty, derates | setup 28 ps, hold 8 ps, 5% OCV | in the SDC; sdc, constrained and exceptions checks pass | r23 |
+| Port budgets | eq_ 612 ps, adc_ 424 ps, map_/rpt_ 376 ps | met, in the slack check's port paths | r23 |
+| Port skew | limit of the sign-off clocks check (47.05 ps) | 40.7 ps | r23 |
+| Clock slew | 60 ps | 35.2 ps | r23 |
+| Data slew | 320 ps (Liberty) | 268 ps | r23 |
+| Size | about 50,000 cells | 52,695 logic cells in the synthesized netlist, 59,585 placed cells with the 885 spares | r23 |
+| Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r23 |
+| Utilization | at most 65% (own limit) | 59.8% | r23 |
+| Layers | M1 to M7 | routed on M2 to M7, 94 um on M7, nothing on M8 or M9 | r23 |
+| SLVT share | <= 25% of cells | 0.44% | r23 |
+| Static IR drop | <= 2.5% per rail | 1.12% (7.8 mV) on VDD, 1.05% on VSS | r23 |
+| SRAM clock | about 40 ps ahead of the register mean (own window 30 to 50 ps at SS) | 30.8 to 42.9 ps | r23 |
+| DRC, LVS | no class of error beyond a stock block's | 0 router violations, DRC and LVS by tracing pass | r23 |
+| Scan | 8 chains in clk, 1 in ring_clk | 8 x 692 or 693 and 1 x 196 flops, the spare flops included; shift simulation passes on every chain of the final netlist | r23 |
+| Scan enable | timed on the final layout (neither mode times it) | settles 253.9 ps before a clk edge, holds 226.0 ps after one, at SS | r23 |
+| Spare cells | groups for metal-only fixes, about 1 to 2% of the logic cells | 59 groups, 885 cells (1.7%), every input tied, every output open, every logic-area point within 14.6 um of each kind (limit 18 um) | r23 |
+| Reset | no unknown control output after reset | 0 unknown outputs in the four-state simulation | r23 |
 | Ring handshake under resets | no duplicated, invented or lost access | 16 of 16 runs pass with every synchronizer at 2 or 3 cycles at random | e810d2c |
-| Clock gates | closed in an idle block (specification, Clocking) | every bench case passes; the drain-count mutant fails all 11 | e810d2c |
-| Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | bench |
-| Hand-over | <= 4 cycles | 4 | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bench |
-| Coverage | 90% lines and branches | 97.91% lines, 94.95% branches with the lock qualification case (release 1.0: 97.84%, 94.77%) | r18 |
-| Lock path (ECO) | slack >= 0 at SS and FF | setup +713.1 / +810.6 ps, hold +44.1 / +15.5 ps (release 1.0: setup +643.6 / +773.5 ps, hold +40.7 / +14.2 ps) | r18 |
-| Frozen layout (ECO) | ports, pins, pin order, outline, clock tree and placement of release 1.0 | 0 changes; 1 cell added, 0 removed, 0 moved, 4 nets rerouted; LEF equal to release 1.0's | r18 |
-| Power | | 38.3 mW on the bench workload, 24.0 mW in the SRAMs, 0.59 mW leakage, at TT | r18 |
+| Clock gates | closed in an idle block (specification, Clocking) | every bench case passes; the drain-count mutant fails all 12 | 6584e28 |
+| Throughput | 11,700 to 11,720 symbols per 1000 cycles | 11,703 | r23 |
+| Hand-over | <= 4 cycles | 4 | r23 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | r23 |
+| Coverage | 90% lines and branches | 97.91% lines, 94.95% branches | r23 |
+| Lock path | slack >= 0 at SS and FF | setup +712.2 / +809.5 ps, hold +27.9 / +9.0 ps | r23 |
+| Power | | 38.6 mW on the bench workload, 24.0 mW in the SRAMs, 0.60 mW leakage, at TT | r23 |
 
-The figures are release 1.1's, from that release's sign-off configuration and the own scripts on its layout in
-run r18. Release 1.0's figures of run r15 are the same where none is given beside them. Bench
-figures come from `signoff run signoff/bcdr.toml --only lock,design,bench,coverage,mutants` at the commit that
-last changed rtl/ or tests/cases/, and from the sign-off of the patched design. Layout figures come from the run
-records in runs/, signed-off figures from the whole `signoff run` of the run named.
+The figures come from `signoff run signoff/bcdr.toml` and the project's own scripts on the layout of run r23,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of de34f60, resumed at dac8793. runs/r23_release_2_0.rst compares them with
+releases 1.0 and 1.1.
 
 ## Release 2.0
 
@@ -75,7 +77,7 @@ Spare cells. flow/spares.tcl places 59 groups of 15 cells after global placement
 of the logic area and two where the control units' registers are dense, none in an SRAM's halo or pin channel.
 A group holds the gates that the control logic uses most (NAND2, NOR2, AND2, two AO21, OA21, AOI21, OAI21,
 XOR2), two inverters, a BUFx4f, a scan flop on the `clk` tree and chains, and two tie cells. Every logic-area
-point lies within 14.6 (run r20) um of a spare of each kind, against the 18 um that a fix may travel at 941 ps. The
+point lies within 14.6 um of a spare of each kind, against the 18 um that a fix may travel at 941 ps. The
 floorplan document derives the mix, the count and the spread, and the integration notes give the names and the
 map. `make spares` holds the final layout to them.
 
@@ -96,17 +98,17 @@ Other changes:
 
 Closed in release 2.0: the lock rule in rtl/, spare cells with their check and picture, the traced netlist
 harness, the repeatability finding and its fix in the project's scripts, and the hand-off views of the new
-layout with the model and LEF checks.
+layout with the model and LEF checks. Run r23 gave SIGNOFF PASS on the layout of release 2.0, and every own script that it ran passed (runs/r23_release_2_0.rst).
 
 Open in release 2.0:
 
-- Release 2.0 is not yet signed off. Its record run (`make signoff SIGNOFF_ARGS=--record` in a clean clone)
-  and the `--release` run in a second clean clone after it are still to be completed. Release 1.1 stays the
-  signed-off release until then.
+- Release 2.0 is not yet released. Its record run r23 ran in a clean clone but was resumed at the ECO rounds
+  after faults there (runs/r23_release_2_0.rst), and the `--release` run of the final commit in a second clean
+  clone after it has not been made. Release 1.1 stays the released block until that run passes.
 - Every timing figure through an SRAM rests on the typical-only FakeRAM view with a 10% derate and is an
   estimate, among them the SRAM clock leads and the worst hold at an SRAM pin. Power and IR drop assume 3 mW
   for each SRAM.
-- The margins are small: in run r20, before the slew fix, setup +5.0 ps at SS and hold +4.7 ps at FF, and release 1.1 has +3.6 and +5.1 ps.
+- The margins are small: setup +4.1 ps at SS, hold +6.1 ps at FF (release 1.1: +3.6 and +5.1 ps).
 - The spare cells are placed and checked, but no fix has used them yet; the metal-only ECO that does is the next
   release. The window routing of touched nets holds nearby wires as special-wiring approximations.
 - The netlist-case harness starts from a zero state only; the sign-off's gate-level runs cover random and
@@ -130,7 +132,7 @@ Open in release 2.0:
 |---|---|---|---|
 | 1.0 | 4e9bc0b | first release | `make signoff SIGNOFF_ARGS=--release` (run r17) |
 | 1.1 | 8a57f04 | burst reported locked at a lock counter of 16 or more, as an ECO on release 1.0's routed database | `make signoff SIGNOFF_ARGS=--release`, which rebuilds release 1.0 and the ECO and signs off both (run r19) |
-| 2.0 | not yet released | release 1.1's rule in the RTL, spare-cell groups, a new implementation on the same floorplan | `make signoff SIGNOFF_ARGS=--record`, then `--release` in a second clean clone |
+| 2.0 | not yet released | release 1.1's rule in the RTL, spare-cell groups, a new implementation on the same floorplan | `make signoff SIGNOFF_ARGS=--release` in a clean clone of the release commit, after the record run r23 |
 
 Each command runs in a clean clone of the commit, placed beside the project's checkout so that the locked limits
 are found, with build/ empty. Releases 1.0 and 1.1 predate the fix of the scan stitcher's order, so they

@@ -126,7 +126,7 @@ connect them and its output to the nets of the fix. The spare flops are already 
 chains and clocked from the ``clk`` tree, so a fix connects only their D pin and adds loads to their QN, whose
 chain link stays in place. The tie cells stay, and the spare inputs that a fix leaves alone stay on them.
 
-The groups stand at these centres on the layout of run r20, as ``make spares`` printed them:
+The groups stand at these centres on the layout of run r23, as ``make spares`` printed them:
 
 =================== =================== =================== ===================
 Group  centre (um)  Group  centre (um)  Group  centre (um)  Group  centre (um)
@@ -156,9 +156,9 @@ session that loads only its own corner and mode, because with both corners loade
 clock-to-output delays and hides hold misses at the chip level.
 
 Release 2.0 keeps the outline, the pins and their order, the SRAM places and the power grid of release 1.x.
-Its LEF has the same outline and the same pin shapes as release 1.1's (``make lef-check
-LEF_REFERENCE=FILE``, run r23), and only the blockages inside differ. Its timing models follow from a new
-layout, so the chip's timing must be read again with them.
+``make lef-check LEF_REFERENCE=FILE`` compares its abstract's outline and pin shapes with an earlier release's.
+Its timing models follow from a new layout, so the chip's timing must be read again with them. The clock and
+port tables of these notes give release 1.0's layout (run r15), where no later run is named.
 
 =========================== ===================================================================================
 File                        Contents

@@ -80,6 +80,13 @@ Own scripts
   lock path fast: setup 809.5 ps, hold 9.0 ps: PASS
   distance sdfh : 59 spares, farthest site 14.6 um at (30.4, 44.4), within 18 um
   spares: 59 groups, 885 cells, inputs tied, outputs open, flops on clk chains, 46960 points of the logic area, 1 um apart along the rows, within 18 um of each kind: PASS
+  selftest loop slack on a net without wires: fails as expected, loop slack slow: FAIL, 1 drivers without extracted parasitics
+  selftest worst paths on a net without wires: fails as expected, worst paths func slow: FAIL, 1 drivers without extracted parasitics
+  selftest lock path on a net without wires: fails as expected, lock path slow: FAIL, 1 drivers without extracted parasitics
+  selftest scan enable with one SE pin cut: fails as expected, scan enable slow: FAIL, 1 SE pins not driven from scan_en, first spare_g01_sdfh_1/SE
+  selftest spares with an output in use: fails as expected, spare_g00_nand2_1/Y drives spare_g00_inv_1/A
+  selftest spares with a group removed: fails as expected, group g05 was removed
+  netlist cases: 12 of 12 runs pass on 1_2_yosys.v, build 100 s, runs 14 s on 4 jobs: PASS
 
 
 Against releases 1.0 and 1.1

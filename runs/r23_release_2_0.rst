@@ -87,6 +87,8 @@ Own scripts
   selftest spares with an output in use: fails as expected, spare_g00_nand2_1/Y drives spare_g00_inv_1/A
   selftest spares with a group removed: fails as expected, group g05 was removed
   netlist cases: 12 of 12 runs pass on 1_2_yosys.v, build 100 s, runs 14 s on 4 jobs: PASS
+  netlist cases: 12 of 12 runs pass on 6_final.v, build 95 s, runs 14 s on 4 jobs: PASS
+  selftest netlist cases: fails as expected, lock_qualification: BENCH FAIL, cycle 133157 on {rpt_valid, rpt_data}, bits 0x8, with the lock gate inverted: _100728_ (OA21x2_ASAP7_75t_L) of .../6_final.v
 
 
 Against releases 1.0 and 1.1

@@ -156,7 +156,8 @@ session that loads only its own corner and mode, because with both corners loade
 clock-to-output delays and hides hold misses at the chip level.
 
 Release 2.0 keeps the outline, the pins and their order, the SRAM places and the power grid of release 1.x.
-``make lef-check LEF_REFERENCE=FILE`` compares its abstract's outline and pin shapes with an earlier release's.
+Its abstract equals release 1.1's byte for byte (run r23), and ``make lef-check LEF_REFERENCE=FILE`` compares
+an abstract's outline and pin shapes with an earlier release's.
 Its timing models follow from a new layout, so the chip's timing must be read again with them. The clock and
 port tables of these notes give release 1.0's layout (run r15), where no later run is named.
 

@@ -89,6 +89,13 @@ Own scripts
   netlist cases: 12 of 12 runs pass on 1_2_yosys.v, build 100 s, runs 14 s on 4 jobs: PASS
   netlist cases: 12 of 12 runs pass on 6_final.v, build 95 s, runs 14 s on 4 jobs: PASS
   selftest netlist cases: fails as expected, lock_qualification: BENCH FAIL, cycle 133157 on {rpt_valid, rpt_data}, bits 0x8, with the lock gate inverted: _100728_ (OA21x2_ASAP7_75t_L) of .../6_final.v
+  handoff func slow / func fast / shift slow / shift fast: PASS
+  model check: 4 of 4 corners and modes within 3 ps of the flat block: PASS (worst 2.0 ps, shift SS)
+  lef check: 444 signal pins on their edges and layers, 0 faults: PASS
+  reference: outline and 446 pins against release 1.1's bcdr.lef (built by run r19 from 8a57f04), 0 differ: PASS
+
+The resumed ``make signoff`` ended with status 0, so every part of it passed. The comparison with release
+1.1's LEF ran once, by hand, on the same hand-off, and the two files are also equal byte for byte.
 
 
 Against releases 1.0 and 1.1

@@ -15,8 +15,8 @@ straps over all, and a box around each of the 59 spare-cell groups.
 **Status: release 2.0 built and signed off by its record run; its release run is still to be made, so release 1.1
 stays the released block.** Release 2.0 takes release 1.1's lock rule into the RTL, adds 59 groups of spare cells
 for metal-only fixes and is implemented anew on the floorplan of release 1.x. Run r23, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone, gave SIGNOFF PASS (28 passed) with the lock and goals applied, but it was
-resumed twice after faults in the ECO timing round that the commits after its start fixed
+SIGNOFF_ARGS=--record` in a clean clone, gave SIGNOFF PASS (28 passed) with the lock and goals applied, and every own
+script, the hand-off and its model and LEF checks passed, but it was resumed twice after faults in the ECO timing round that the commits after its start fixed
 (runs/r23_release_2_0.rst), and the `--release` run of the final commit in a second clean clone has not been made.
 The margins are small (setup +4.1 ps at SS, hold +6.1 ps at FF), and every timing figure through an SRAM rests on
 the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen (specification, section RTL

@@ -18,19 +18,19 @@ data, when the ring acts before it sees the reset. A write answered with status 
 the requester reads the register back.
 
 The clock insertion delay inside the block, from the clock port to the register clock pins, is part of every
-arc of the timing models. On the layout of run r15:
+arc of the timing models. On the layout of run r23:
 
 ============ ======== ============================== ==================================================
 Clock        Corner   Registers: mean (min to max)   Port registers against the mean, worst group
 ============ ======== ============================== ==================================================
-``clk``      SS       283.8 ps (251.0 to 325.1 ps)   +27.3 ps (equalizer), +10.0 to +20.2 ps others
-``clk``      FF       163.9 ps (142.0 to 190.1 ps)   +20.8 ps (equalizer), +6.4 to +14.8 ps others
-``ring_clk`` SS       94.0 ps (91.8 to 96.0 ps)      +1.9 ps
-``ring_clk`` FF       53.0 ps (50.8 to 55.0 ps)      +2.0 ps
+``clk``      SS       292.7 ps (270.5 to 338.0 ps)   +39.1 ps (equalizer), -8.7 to +25.6 ps others
+``clk``      FF       169.7 ps (154.6 to 195.8 ps)   +26.0 ps (report), -5.1 to +25.0 ps others
+``ring_clk`` SS       94.6 ps (90.5 to 97.4 ps)      +2.6 ps
+``ring_clk`` FF       54.1 ps (49.8 to 56.9 ps)      +2.7 ps
 ============ ======== ============================== ==================================================
 
 The port budgets below count from the mean, so a chip that balances its clock to the block's ports takes the
-mean as the block's latency. The four SRAMs are clocked 31 to 47 ps ahead of the mean at SS.
+mean as the block's latency. The four SRAMs are clocked 30.8 to 42.9 ps ahead of the mean at SS.
 
 Each of the eight instances takes its ring address from ``ring_node_id``, a static 3-bit input that the chip
 ties to a distinct value from 0 to 7. A node forwards every packet that is not addressed to it, so the
@@ -56,7 +56,7 @@ block edge. The equalizer has no registers at its own boundary, so its decision 
 path must both keep to their 612 ps. Port drivers are taken as BUFx2_ASAP7_75t_R and loads as 10 fF.
 
 The functional models leave the following slack when the chip uses exactly these budgets, with the driver and
-load of the constraints, read by ``make model-check`` on the layout of run r15. Clock-to-output counts from the
+load of the constraints, read by ``make model-check`` on the layout of run r23. Clock-to-output counts from the
 block's clock port and includes the clock insertion delay. The figures through the SRAMs are not part of any
 port arc.
 
@@ -64,17 +64,17 @@ port arc.
 Ports                           Budget     SS setup / hold slack     FF setup / hold slack     Clock-to-output
                                                                                                SS / FF (latest)
 =============================== ========== ========================= ========================= ===================
-``adc_sample``                  424 ps in  +299.0 / +50.7 ps         +392.4 / +13.2 ps
-``eq_decision``, its valid      612 ps in  +109.2 / +47.0 ps         +202.7 / +14.2 ps
-``eq_symbol``, ``eq_burst_``    612 ps out +13.2 / +116.3 ps         +131.9 / +61.1 ps         521.1 / 310.3 ps
-``map_`` inputs                 376 ps in  +340.0 / +56.1 ps         +439.0 / +14.8 ps
-``map_ready``, ``rpt_`` outputs 376 ps out +133.0 / +104.3 ps        +322.4 / +54.5 ps         637.3 / 355.7 ps
-``rpt_ready``, ``frame_pulse``  376 ps in  +299.7 / +64.1 ps         +419.0 / +22.1 ps
-``ring_`` inputs                5 ns in    +4845.0 / +37.6 ps        +4904.5 / +13.0 ps
-``ring_`` outputs               5 ns out   +4620.8 / +97.7 ps        +4784.0 / +48.2 ps        420.4 / 229.9 ps
+``adc_sample``                  424 ps in  +300.1 / +46.8 ps         +390.2 / +14.0 ps
+``eq_decision``, its valid      612 ps in  +115.8 / +40.0 ps         +201.6 / +15.3 ps
+``eq_symbol``, ``eq_burst_``    612 ps out +12.4 / +125.7 ps         +131.6 / +59.0 ps         523.8 / 315.5 ps
+``map_`` inputs                 376 ps in  +354.3 / +52.3 ps         +441.0 / +15.1 ps
+``map_ready``, ``rpt_`` outputs 376 ps out +233.9 / +99.7 ps         +382.2 / +47.7 ps         538.3 / 300.9 ps
+``rpt_ready``, ``frame_pulse``  376 ps in  +335.4 / +66.1 ps         +437.9 / +17.8 ps
+``ring_`` inputs                5 ns in    +4842.3 / +37.7 ps        +4901.9 / +13.2 ps
+``ring_`` outputs               5 ns out   +4647.3 / +98.9 ps        +4797.2 / +47.9 ps        396.6 / 220.0 ps
 =============================== ========== ========================= ========================= ===================
 
-The equalizer outputs are the tightest group, 13.2 ps of setup at SS, since their budget leaves the block 329 ps
+The equalizer outputs are the tightest group, 12.4 ps of setup at SS, since their budget leaves the block 329 ps
 of the period.
 
 Test
@@ -87,11 +87,12 @@ flops. ``scan_en`` is also the test enable of every clock gate. In functional mo
 A capture cycle holds ``scan_mode`` at 1 and ``scan_en`` at 0.
 
 Neither mode of the sign-off times ``scan_en``, since each holds it constant. ``make scan-enable`` times its
-tree on the final layout with ``scan_en`` changing at the clock edge of the port. On the layout of run r15 it
-reaches all 5,676 scan flop and 38 clock-gate SE pins, at the latest 341.6 ps after the edge at SS, with a worst
-slew of 228.5 ps. The tester must therefore change ``scan_en`` at least 258.8 ps before the next ``clk`` edge
-at the port, capture or shift, and at least 225.6 ps after the edge before it (182.2 and 121.9 ps at FF). For
-``ring_clk`` it must change at least 233.5 ps before the next edge and may change at the edge itself.
+tree on the final layout with ``scan_en`` changing at the clock edge of the port. On the layout of run r23 it
+reaches all 5,735 scan flop and 38 clock-gate SE pins, spare flops included, at the latest 396.5 ps after the
+edge at SS, with a worst slew of 268.2 ps. The tester must therefore change ``scan_en`` at least 253.9 ps
+before the next ``clk`` edge at the port, capture or shift, and at least 226.0 ps after the edge before it
+(216.2 and 125.4 ps at FF). For ``ring_clk`` it must change at least 208.2 ps before the next edge and at least
+19.8 ps after the edge before it (160.7 and 5.2 ps at FF).
 
 Power and layers
 ----------------
@@ -103,10 +104,10 @@ over the block and routes across it only on M8 and M9. The signal pins lie on th
 from the die's lower left corner, each running the height of the core. The chip's horizontal M8 straps must
 cross them. The static drop of the block was analysed with M8 straps at a 21.6 um pitch, VDD at y = 12.96 +
 21.6k um and VSS at y = 23.76 + 21.6k um, feeding 70 VDD and 75 VSS points (Floorplan and power, section Power
-grid): 1.74% on VDD and 1.03% on VSS in run r15. A chip grid with fewer crossings raises the drop.
+grid): 1.12% on VDD and 1.05% on VSS in run r23. A chip grid with fewer crossings raises the drop.
 
-On the bench workload the block draws 38.3 mW at TT (run r15), 24.0 mW of it in the four SRAMs, 3.7 mW in the
-clock network and 0.59 mW of leakage, all at TT. Leakage at SS was not analysed.
+On the bench workload the block draws 38.6 mW at TT (run r23), 24.0 mW of it in the four SRAMs, 3.8 mW in the
+clock network and 0.60 mW of leakage, all at TT. Leakage at SS was not analysed.
 
 The SRAM views are FakeRAM models with a typical corner only. The flow and the sign-off time them at every
 corner with those typical delays and a derate of 10%, so every timing figure through an SRAM, in the block's
@@ -158,8 +159,8 @@ clock-to-output delays and hides hold misses at the chip level.
 Release 2.0 keeps the outline, the pins and their order, the SRAM places and the power grid of release 1.x.
 Its abstract equals release 1.1's byte for byte (run r23), and ``make lef-check LEF_REFERENCE=FILE`` compares
 an abstract's outline and pin shapes with an earlier release's.
-Its timing models follow from a new layout, so the chip's timing must be read again with them. The clock and
-port tables of these notes give release 1.0's layout (run r15), where no later run is named.
+Its timing models follow from a new layout, so the chip's timing must be read again with them. The clock,
+port and scan-enable figures of these notes are those of release 2.0's layout (run r23).
 
 =========================== ===================================================================================
 File                        Contents
@@ -214,30 +215,29 @@ hold slack and the latest clock-to-output of the model must lie within 3 ps of t
 model-check-selftest`` writes the fast functional models once more from a session with both corners loaded, and
 the check must fail on them.
 
-The check passes in every corner and mode on the layout of run r15, in that run, and did so on the layout of
-run r11. The worst differences, model minus flat,
-are:
+The check passes in every corner and mode on the layout of run r23, in that run, and did so on the layouts of
+runs r15 and r11. The worst differences, model minus flat, are:
 
 =============== ============ ================ ================ ================ ================ ================
 Mode, corner    Layout       Input setup      Input hold       Output setup     Output hold      Clock-to-output
 =============== ============ ================ ================ ================ ================ ================
-func, SS        r15 / r11    +0.1 / +0.2 ps   +0.4 / +0.4 ps   0.0 ps           0.0 ps           0.0 ps
-func, FF        r15 / r11    +0.2 / +0.2 ps   +0.1 / +0.2 ps   0.0 ps           0.0 ps           0.0 ps
-shift, SS       r15 / r11    +1.1 / +0.6 ps   +0.8 / +0.6 ps   0.0 ps           0.0 ps           0.0 ps
-shift, FF       r15 / r11    +1.1 / +0.7 ps   +0.4 / +0.2 ps   0.0 ps           0.0 ps           0.0 ps
+func, SS        r23 / r15    +0.1 / +0.1 ps   +0.4 / +0.4 ps   0.0 ps           0.0 ps           0.0 ps
+func, FF        r23 / r15    +0.2 / +0.2 ps   +0.2 / +0.1 ps   0.0 ps           0.0 ps           0.0 ps
+shift, SS       r23 / r15    +0.6 / +1.1 ps   +2.0 / +0.8 ps   0.0 ps           0.0 ps           0.0 ps
+shift, FF       r23 / r15    +0.6 / +1.1 ps   +0.7 / +0.4 ps   0.0 ps           0.0 ps           0.0 ps
 =============== ============ ================ ================ ================ ================ ================
 
 A positive difference means that the model is optimistic. At the outputs the models agree by construction at the
-10 fF of the constraints. With 5 and 25 fF on every output, the functional SS models came within 1.4 and 3.9 ps
-of the flat block on each output, because the library slope leaves out the resistance of the block's wire to
+10 fF of the constraints. With 5 and 25 fF on every output, the functional SS models of run r11's layout came
+within 1.4 and 3.9 ps of the flat block on each output, because the library slope leaves out the resistance of the block's wire to
 the pin, which is longest on ``rpt_data``. At the inputs the chip's driver sees the model's pin as one
-capacitance in place of the block's wire. That costs up to 2 ps on a single port (``scan_in[2]``, whose wire
-carries 8.5 fF) and 0.7 ps on a group.
+capacitance in place of the block's wire. On that layout this cost up to 2 ps on a single port (``scan_in[2]``,
+whose wire carries 8.5 fF) and 0.7 ps on a group. These two measurements were not repeated on later layouts.
 
 The paths from ``scan_en`` into the ``ring_clk`` flops of chain 8 are shown and not compared. They fall under
 the 941 ps crossing bound of the shift constraints, whose -ignore_clock_latency leaves out the block's
 ``ring_clk`` latency, while a Liberty setup arc is taken against the clock pin and keeps it. The model is
-therefore 56 ps optimistic there at SS and 36 ps at FF (r15 and r11 alike). Both show about -4.5 ns of setup slack, and the
+therefore 56 ps optimistic there at SS and 36 to 38 ps at FF (r23, r15 and r11 alike). Both show about -4.5 ns of setup slack, and the
 scan-enable measurement gives the timing of ``scan_en``.
 
 ``make lef-check`` holds the abstract to the pin plan: every ``adc_`` pin on the west edge and every ``eq_`` pin

@@ -17,8 +17,9 @@ in one piece:
   driver without loads (its log lists each move), so dac8793's script gives the same clock round. The sign-off,
   stage hashes, own scripts and hand-off then ran as ``make signoff`` runs them.
 
-A release therefore still needs a clean ``--release`` run of the final commit, which will also show whether that
-commit rebuilds r23's layout byte for byte.
+A release therefore still needed a clean ``--release`` run of the final commit, which would also show whether that
+commit rebuilds r23's layout byte for byte. Run r25 is that run (runs/r25_release_2_0.rst). It passed in one
+piece, and its stage hashes agree with r23's at every stage.
 
 Run r24 is ``make final`` of de34f60 in a second clone at a path of another length
 (/work/repeatability_check_longer_path against /work/r22), so that the environment differs in size, brought to

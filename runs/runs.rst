@@ -48,4 +48,7 @@ r23 de34f60, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0   
 r24 de34f60, clone at a path of  ECO timing round, n/a     n/a       n/a    0        0     n/a       r23_release_2_0
     another length, 77e26be      stopped, DRT-0222
     from the timing round
+r25 bb9a0b8, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0        0     10,454    r25_release_2_0
+    --release (2.0), in one      (29 passed)
+    piece
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -12,13 +12,14 @@ clocked at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C), with four 256x64 SRAMs, ful
 The routed block of release 2.0 (run r23): the four SRAMs in the south band, the logic above them, M5 to M7
 straps over all, and a box around each of the 59 spare-cell groups.
 
-**Status: release 2.0 built and signed off by its record run; its release run is still to be made, so release 1.1
-stays the released block.** Release 2.0 takes release 1.1's lock rule into the RTL, adds 59 groups of spare cells
-for metal-only fixes and is implemented anew on the floorplan of release 1.x. Run r23, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone, gave SIGNOFF PASS (28 passed) with the lock and goals applied, and every own
-script, the hand-off and its model and LEF checks passed, but it was resumed twice after faults in the ECO timing round that the commits after its start fixed
-(runs/r23_release_2_0.rst), and the `--release` run of the final commit in a second clean clone has not been made.
-The margins are small (setup +4.1 ps at SS, hold +6.1 ps at FF), and every timing figure through an SRAM rests on
+**Status: release 2.0 is signed off and released as commit bb9a0b8.** Release 2.0 takes release 1.1's lock rule
+into the RTL, adds 59 groups of spare cells for metal-only fixes and is implemented anew on the floorplan of
+release 1.x. Run r23, `make signoff SIGNOFF_ARGS=--record` in a clean clone, gave SIGNOFF PASS (28 passed) with the
+lock and goals applied, and every own script, the hand-off and its model and LEF checks passed. It was resumed
+twice after faults in the ECO timing round that the commits after its start fixed (runs/r23_release_2_0.rst).
+Run r25, `make signoff SIGNOFF_ARGS=--release` of bb9a0b8 in a second clean clone after it, ran in one piece and
+gave SIGNOFF PASS (29 passed) with nothing open and the record check against r23 (18 of 18), and every own script
+passed. It rebuilt r23's layout byte for byte at every stage (runs/r25_release_2_0.rst). The margins are small (setup +4.1 ps at SS, hold +6.1 ps at FF), and every timing figure through an SRAM rests on
 the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen (specification, section RTL
 freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
@@ -58,7 +59,8 @@ freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
 The figures come from `signoff run signoff/bcdr.toml` and the project's own scripts on the layout of run r23,
 `make signoff SIGNOFF_ARGS=--record` in a clean clone of de34f60, resumed at dac8793. runs/r23_release_2_0.rst compares them with
-releases 1.0 and 1.1.
+releases 1.0 and 1.1. Run r25, the release run of bb9a0b8, built the same layout from nothing and gave the same
+figures.
 
 ## Release 2.0
 
@@ -98,13 +100,11 @@ Other changes:
 
 Closed in release 2.0: the lock rule in rtl/, spare cells with their check and picture, the traced netlist
 harness, the repeatability finding and its fix in the project's scripts, and the hand-off views of the new
-layout with the model and LEF checks. Run r23 gave SIGNOFF PASS on the layout of release 2.0, and every own script that it ran passed (runs/r23_release_2_0.rst).
+layout with the model and LEF checks. Run r23 gave SIGNOFF PASS on the layout of release 2.0, and every own script that it ran passed (runs/r23_release_2_0.rst). The release run r25 of bb9a0b8
+passed with nothing open and rebuilt that layout byte for byte (runs/r25_release_2_0.rst).
 
 Open in release 2.0:
 
-- Release 2.0 is not yet released. Its record run r23 ran in a clean clone but was resumed at the ECO rounds
-  after faults there (runs/r23_release_2_0.rst), and the `--release` run of the final commit in a second clean
-  clone after it has not been made. Release 1.1 stays the released block until that run passes.
 - Every timing figure through an SRAM rests on the typical-only FakeRAM view with a 10% derate and is an
   estimate, among them the SRAM clock leads and the worst hold at an SRAM pin. Power and IR drop assume 3 mW
   for each SRAM.
@@ -113,7 +113,7 @@ Open in release 2.0:
   release. The window routing of touched nets holds nearby wires as special-wiring approximations.
 - The netlist-case harness starts from a zero state only; the sign-off's gate-level runs cover random and
   all-ones starts.
-- Two builds from clones at paths of different lengths agreed byte for byte through detailed routing and the ECO clock round (runs r23 and r24). Another host was not available;
+- Two builds from clones at paths of different lengths agreed byte for byte through detailed routing and the ECO clock round (runs r23 and r24), and the release run r25 agreed with r23 at every stage. Another host was not available;
   its processor's math variants are pinned by the Makefile, which no run showed to be needed.
 - The Liberty models' clock-to-output is exact at the 10 fF load of the constraints and a few ps off at 25 fF
   (integration notes, section Model check). The model check compares port groups, not single ports. The
@@ -132,7 +132,7 @@ Open in release 2.0:
 |---|---|---|---|
 | 1.0 | 4e9bc0b | first release | `make signoff SIGNOFF_ARGS=--release` (run r17) |
 | 1.1 | 8a57f04 | burst reported locked at a lock counter of 16 or more, as an ECO on release 1.0's routed database | `make signoff SIGNOFF_ARGS=--release`, which rebuilds release 1.0 and the ECO and signs off both (run r19) |
-| 2.0 | not yet released | release 1.1's rule in the RTL, spare-cell groups, a new implementation on the same floorplan | `make signoff SIGNOFF_ARGS=--release` in a clean clone of the release commit, after the record run r23 |
+| 2.0 | bb9a0b8 | release 1.1's rule in the RTL, spare-cell groups, a new implementation on the same floorplan | `make signoff SIGNOFF_ARGS=--release` (run r25) |
 
 Each command runs in a clean clone of the commit, placed beside the project's checkout so that the locked limits
 are found, with build/ empty. Releases 1.0 and 1.1 predate the fix of the scan stitcher's order, so they

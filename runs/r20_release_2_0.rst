@@ -50,8 +50,8 @@ cases::
   netlist cases: 12 of 12 runs pass on 6_final.v, build 86 s, runs 14 s on 4 jobs: PASS
   selftest netlist cases: fails as expected, lock_qualification: BENCH FAIL, cycle 133157 on {rpt_valid, rpt_data}, bits 0x8, with the lock gate inverted: _099953_ (AND2x2_ASAP7_75t_L) of .../6_final.v
 
-The harness runs from a zero start state only, where the sign-off's gate-level runs also start from random
-states and all ones.
+The harness ran from a zero start state only, where the sign-off's gate-level runs also start from random
+states and all ones. It gained those starts after release 2.0 (runs/r25_release_2_0.rst).
 
 Spares
 ------

@@ -66,6 +66,21 @@ The clock reports, the worst-path listings of both modes and corners, the scan-e
 sessions and the spare selftests passed as well. The back_to_back case of the sign-off's bench gave 40 bursts at
 the 128-symbol guard, bit-exact, with a turnaround of 4 cycles, and passed on the synthesized and final netlists.
 
+Netlist cases from other start states
+-------------------------------------
+
+The netlist cases of this run started every register, latch and SRAM word at zero. Verilator left the flop
+models' output ports at zero even under ``+verilator+rand+reset``, so the harness could not start elsewhere. After
+the release the models keep the stored bit in a variable of their own, and tests/netlist_cases/run.py runs every
+case from a zero, an all-ones and a random start (seed 1). On this run's netlists::
+
+  netlist cases: 36 of 36 runs pass on 6_final.v, starts zero, ones, random (seed 1), build 82 s, runs 36 s on 4 jobs: PASS
+  netlist cases: 36 of 36 runs pass on 1_2_yosys.v, starts zero, ones, random (seed 1), build 115 s, runs 47 s on 4 jobs: PASS
+  selftest netlist cases: fails as expected, lock_qualification, zero start: BENCH FAIL, cycle 133157 on {rpt_valid, rpt_data}, bits 0x8, ...
+
+A probe of 16 DFFHQNx1 and 16 SDFHx1 models printed all zeros, all ones and mixed words at time 1 under the three starts,
+so the start states reach the cell models. The release itself is unchanged by this, since only the harness changed.
+
 Not run
 -------
 

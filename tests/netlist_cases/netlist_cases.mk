@@ -1,6 +1,7 @@
 .PHONY: netlist-cases netlist-cases-selftest
 
-# every bench case on gate-level netlists, given as NETLIST=FILE (one or more);
+# every bench case on gate-level netlists, given as NETLIST=FILE (one or more),
+# from a zero, an all-ones and a random start state;
 # CASES_DIR=FOLDER takes the case folders from elsewhere, CASES=NAME... runs some
 NETLIST_CASES_BUILD = build/netlist_cases
 NETLIST_CASES_JOBS = 4
@@ -13,8 +14,8 @@ netlist-cases:
 # the same harness on copies with the report's lock gate inverted must fail
 # in the report's lock bit (bit 3) on the lock qualification case
 NETLIST_CASES_SELFTEST = $(NETLIST_CASES_BUILD)/selftest
-NETLIST_CASES_LOCK_LINE = lock_qualification: BENCH FAIL, cycle [0-9]+ on \{rpt_valid, rpt_data\}, bits 0x8,
-NETLIST_CASES_SELFTEST_OPTIONS = --jobs $(NETLIST_CASES_JOBS) $(if $(CASES_DIR),--case-dir $(CASES_DIR)) --cases lock_qualification
+NETLIST_CASES_LOCK_LINE = lock_qualification, zero start: BENCH FAIL, cycle [0-9]+ on \{rpt_valid, rpt_data\}, bits 0x8,
+NETLIST_CASES_SELFTEST_OPTIONS = --jobs $(NETLIST_CASES_JOBS) $(if $(CASES_DIR),--case-dir $(CASES_DIR)) --cases lock_qualification --starts zero
 
 netlist-cases-selftest:
 	@test -n "$(NETLIST)" || { echo "selftest netlist cases: FAIL, no netlist given (NETLIST=FILE)"; exit 1; }

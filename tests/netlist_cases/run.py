@@ -16,6 +16,9 @@ RTL_MODELS = [os.path.join(STAND_INS, name) for name in ("ICGx1_ASAP7_75t_L.v", 
 SRAM_MODEL = os.path.join(STAND_INS, "fakeram_256x64.v")
 CELL_FOLDER = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
 RUN_SECONDS = 600
+
+# start states of every register, latch and SRAM word, as +verilator+rand+reset values
+STARTS = {"zero": 0, "ones": 1, "random": 2}
 MISMATCH = re.compile(r"^MISMATCH cycle (\d+) (.+) expected ([0-9a-fA-F]+) got ([0-9a-fA-F]+)$")
 ASSERTION = re.compile(r"^ASSERTION cycle (\d+) (.+)$")
 STOPPED = re.compile(r"^bench stopped at cycle (-?\d+): (.+)$")
@@ -24,24 +27,25 @@ STOPPED = re.compile(r"^bench stopped at cycle (-?\d+): (.+)$")
 # flop can change before the others of its edge have sampled it, and a
 # two-stage synchronizer then passes its input in one cycle. The sequential
 # cells are simulated with these nonblocking models instead, under the kit's
-# names and ports.
+# names and ports. The stored bit is a variable of its own, because Verilator
+# leaves an output port at 0 under +verilator+rand+reset.
 EDGE_FLOP = """  always @({edge} CLK)
-    {output} <= {value};"""
+    state <= {value};"""
 
 SCAN_FLOP = """  always @({edge} CLK)
-    QN <= ~(SE ? SI : D);"""
+    state <= ~(SE ? SI : D);"""
 
 LATCH = """  always_latch
     if ({level})
-      Q <= D;"""
+      state <= D;"""
 
 SET_RESET_FLOP = """  always @(posedge CLK or negedge RESETN or negedge SETN)
     if (!SETN)
-      QN <= 1'b0;
+      state <= 1'b0;
     else if (!RESETN)
-      QN <= 1'b1;
+      state <= 1'b1;
     else
-      QN <= ~D;"""
+      state <= ~D;"""
 
 # same as the RTL's stand-in: the enable latch is open while CLK is low
 CLOCK_GATE = """  logic enable_latch;
@@ -65,19 +69,19 @@ def relative(path):
 def sequential_body(name, ports):
     edge = "negedge" if name.startswith(("DFFL", "SDFL")) else "posedge"
     if name.startswith("DFFASRHQN"):
-        return SET_RESET_FLOP
+        return SET_RESET_FLOP, "QN"
     if name.startswith(("DFFHQ", "DFFLQ")):
         output = "QN" if "QN" in ports else "Q"
-        return EDGE_FLOP.format(edge=edge, output=output, value="~D" if output == "QN" else "D")
+        return EDGE_FLOP.format(edge=edge, value="~D" if output == "QN" else "D"), output
     if name.startswith(("SDFH", "SDFL")):
-        return SCAN_FLOP.format(edge=edge)
+        return SCAN_FLOP.format(edge=edge), "QN"
     if name.startswith("DHL"):
-        return LATCH.format(level="CLK")
+        return LATCH.format(level="CLK"), "Q"
     if name.startswith("DLL"):
-        return LATCH.format(level="!CLK")
+        return LATCH.format(level="!CLK"), "Q"
     if name.startswith("ICG"):
-        return CLOCK_GATE
-    return None
+        return CLOCK_GATE, None
+    return None, None
 
 
 def sequential_models(kit_file, folder):
@@ -88,12 +92,14 @@ def sequential_models(kit_file, folder):
     modules = []
     for name, port_list in headers:
         ports = [port.strip() for port in port_list.split(",")]
-        body = sequential_body(name, ports)
+        body, output = sequential_body(name, ports)
         if body is None:
             fail(f"no nonblocking model for the kit cell {name}")
-        registered = "output logic" if body is not CLOCK_GATE else "output wire"
-        declarations = [f"  {registered if port in ('Q', 'QN', 'GCLK') else 'input  wire'} {port}" for port in ports]
-        modules.append(f"module {name} (\n" + ",\n".join(declarations) + f"\n);\n\n{body}\n\nendmodule\n")
+        if output is not None and output not in ports:
+            fail(f"the kit cell {name} has no port {output}")
+        declarations = [f"  {'output wire' if port in ('Q', 'QN', 'GCLK') else 'input  wire'} {port}" for port in ports]
+        stored = f"  logic state;\n\n  assign {output} = state;\n\n" if output else ""
+        modules.append(f"module {name} (\n" + ",\n".join(declarations) + f"\n);\n\n{stored}{body}\n\nendmodule\n")
     path = os.path.join(folder, "sequential_cells.v")
     with open(path, "w") as handle:
         handle.write("\n".join(modules))
@@ -129,7 +135,7 @@ def build(design, sources, folder, jobs):
         if isinstance(given, dict):
             given = [f"{name}={value}" for name, value in given.items()]
         defines += [f"+define+{name}" for name in given or []]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", bench.get("timescale") or "1ns/1ps", "--top-module", bench["top"],
                "-Mdir", objects, "-j", str(jobs), "-o", "bench"] + defines + sources
     binary = os.path.join(objects, "bench")
@@ -203,6 +209,9 @@ def main():
     parser.add_argument("--build", default="build/netlist_cases")
     parser.add_argument("--jobs", type=int, default=4, help="threads of a build, and runs at a time")
     parser.add_argument("--timeout", type=int, default=RUN_SECONDS, help="seconds for one run")
+    parser.add_argument("--starts", nargs="+", choices=list(STARTS), default=list(STARTS),
+                        help="start states of the registers, latches and SRAMs, each a run of every case")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random start")
     arguments = parser.parse_args()
 
     design_file = os.path.join(ROOT, arguments.design)
@@ -259,14 +268,17 @@ def main():
             fail(f"{name}: verilator stopped, see {relative(log)}")
         binaries.append((name, folder, binary))
 
-    # every case on every source, one run per job
+    # every case on every source from every start state, one run per job
     started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = []
         for name, folder, binary in binaries:
-            for case, plusargs in runs:
-                log = os.path.join(folder, f"{case}.log")
-                futures.append((name, case, pool.submit(run_case, binary, plusargs, log, arguments.timeout)))
+            for start in arguments.starts:
+                start_arguments = [f"+verilator+rand+reset+{STARTS[start]}", f"+verilator+seed+{arguments.seed}"]
+                for case, plusargs in runs:
+                    log = os.path.join(folder, f"{case}.{start}.log")
+                    run = pool.submit(run_case, binary, plusargs + start_arguments, log, arguments.timeout)
+                    futures.append((name, f"{case}, {start} start", run))
         results = [(name, case, future.result()) for name, case, future in futures]
     run_seconds = time.time() - started
 
@@ -276,8 +288,9 @@ def main():
         print(f"  {name} {case}: {text}, {seconds:.0f} s")
     verdict = "PASS" if passed == len(results) and results else "FAIL"
     names = ", ".join(name for name, _, _ in binaries)
-    print(f"{LABEL}: {passed} of {len(results)} runs pass on {names}, build {build_seconds:.0f} s, "
-          f"runs {run_seconds:.0f} s on {arguments.jobs} jobs: {verdict}")
+    starts = ", ".join(arguments.starts)
+    print(f"{LABEL}: {passed} of {len(results)} runs pass on {names}, starts {starts} (seed {arguments.seed}), "
+          f"build {build_seconds:.0f} s, runs {run_seconds:.0f} s on {arguments.jobs} jobs: {verdict}")
     return 0 if verdict == "PASS" else 1
 
 

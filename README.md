@@ -111,8 +111,9 @@ Open in release 2.0:
 - The margins are small: setup +4.1 ps at SS, hold +6.1 ps at FF (release 1.1: +3.6 and +5.1 ps).
 - The spare cells are placed and checked, but no fix has used them yet; the metal-only ECO that does is the next
   release. The window routing of touched nets holds nearby wires as special-wiring approximations.
-- The netlist-case harness starts from a zero state only; the sign-off's gate-level runs cover random and
-  all-ones starts.
+- In release 2.0's own runs the netlist-case harness started from a zero state only. Since then it runs every
+  case from a zero, an all-ones and a random start as well, and all 36 runs pass on each of release 2.0's
+  netlists (runs/r25_release_2_0.rst).
 - Two builds from clones at paths of different lengths agreed byte for byte through detailed routing and the ECO clock round (runs r23 and r24), and the release run r25 agreed with r23 at every stage. Another host was not available;
   its processor's math variants are pinned by the Makefile, which no run showed to be needed.
 - The Liberty models' clock-to-output is exact at the 10 fF load of the constraints and a few ps off at 25 fF
@@ -187,7 +188,7 @@ case on the synthesized netlist.
 | `make spare-mix` | cell types in the fan-in of the control units' registers, from which the spare mix is chosen |
 | `make measure-selftest` | each own script on a bad input |
 | `make measure-selftest-routed` | loop slack, worst paths and the lock path on a copy of the final layout with one net's wires removed, and the scan_en timing with one SE pin cut, which must fail |
-| `make netlist-cases NETLIST=FILE`, `make netlist-cases-selftest NETLIST=FILE` | every bench case on a gate-level netlist, and the lock qualification case on a copy with the lock gate inverted, which must fail |
+| `make netlist-cases NETLIST=FILE`, `make netlist-cases-selftest NETLIST=FILE` | every bench case on a gate-level netlist from a zero, an all-ones and a random start, and the lock qualification case on a copy with the lock gate inverted, which must fail |
 | `make stage-hashes`, `make stage-hashes-compare STAGE_HASHES_A=FILE STAGE_HASHES_B=FILE` | hashes of each stage's netlist, places, guides, wires and database, and the first stage at which two builds differ |
 | `make clock-gates`, `make clock-gates-selftest` | clock-gate enables against the specification's table on every bench case, and the same on the drain-count mutant, which must fail |
 | `make sync-latency` | ring accesses under resets with every synchronizer at 2 or 3 cycles at random |

@@ -51,4 +51,7 @@ r24 de34f60, clone at a path of  ECO timing round, n/a     n/a       n/a    0   
 r25 bb9a0b8, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0        0     10,454    r25_release_2_0
     --release (2.0), in one      (29 passed)
     piece
+r26 2c99462, clean synthesis,    synthesis, size   n/a     n/a       n/a    n/a      n/a   n/a       r26_size_limit
+    size check at 50,000 planned PASS
+    cells
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

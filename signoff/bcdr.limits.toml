@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is the ceiling, twice that
-cells = 100000
+# planned size, about 50,000 cells
+cells = 50000
 
 [timing]
 # every crossing and asynchronous input is bounded by one core period

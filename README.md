@@ -36,7 +36,7 @@ freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 | Port skew | limit of the sign-off clocks check (47.05 ps) | 40.7 ps | r23 |
 | Clock slew | 60 ps | 35.2 ps | r23 |
 | Data slew | 320 ps (Liberty) | 268 ps | r23 |
-| Size | about 50,000 cells | 52,695 logic cells in the synthesized netlist, 59,585 placed cells with the 885 spares | r23 |
+| Size | about 50,000 cells; the size check allows 75,000 logic cells | 52,695 logic cells in the synthesized netlist (size check passes), 59,585 placed cells with the 885 spares | r26, r23 |
 | Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r23 |
 | Utilization | at most 65% (own limit) | 59.8% | r23 |
 | Layers | M1 to M7 | routed on M2 to M7, 94 um on M7, nothing on M8 or M9 | r23 |

@@ -16,6 +16,7 @@ Port                     Dir   Width Clock          Function
 ``rst_n``                in    1     ``clk``        core reset, active low, at least 64 cycles
 ``adc_sample``           in    72    ``clk``        12 signed 6-bit samples, sample j in [6j+5:6j], sample 0 first
 ``eq_symbol``            out   96    ``clk``        12 signed 8-bit symbols, lane i in [8i+7:8i], 0 when not valid
+                                                    outside cycle k+2 of a core reset
 ``eq_symbol_valid``      out   12    ``clk``        lane i carries a symbol of the current burst
 ``eq_burst_start``       out   1     ``clk``        the cycle's lanes carry symbol 0 of a burst
 ``eq_burst_end``         out   1     ``clk``        the cycle's lanes carry the last symbol of a burst
@@ -25,7 +26,8 @@ Port                     Dir   Width Clock          Function
 ``map_descriptor``       in    64    ``clk``        descriptor (table below)
 ``map_ready``            out   1     ``clk``        descriptor accepted at the next edge when ``map_valid`` is high
 ``rpt_valid``            out   1     ``clk``        report offered
-``rpt_data``             out   64    ``clk``        report (table below), 0 when ``rpt_valid`` is low
+``rpt_data``             out   64    ``clk``        report (table below), 0 when ``rpt_valid`` is low outside
+                                                    cycle k+2 of a core reset
 ``rpt_ready``            in    1     ``clk``        report taken at the next edge when ``rpt_valid`` is high
 ``frame_pulse``          in    1     ``clk``        the samples of the next cycle contain the frame's symbol 0
 ``ring_clk``             in    1                    ring clock, 10 ns, asynchronous to ``clk``
@@ -184,7 +186,8 @@ grant banks                      MAC write and a swap caused by a pulse       th
                                                                               bank when checked in the cycle before
 fill bank                        MAC write and read-ahead                     the write first; no read is decided in a
                                                                               cycle in which a write to that bank is
-                                                                              checked
+                                                                              checked (a transfer discarded for its
+                                                                              frame bits is no write)
 fill bank                        257th descriptor of a frame                  ``map_ready`` stays low until the swap;
                                                                               the descriptor then belongs to the next
                                                                               fill bank and is checked against its

@@ -92,7 +92,8 @@ Bits    Field
 
 When a word is taken into the staging register, its phase offset is clamped to [-68,772,345, +68,772,345]
 (plus and minus floor(T_NOM/2)) and its frequency to [-2^20, 2^20 - 1]. Words written by the block itself
-already lie in these ranges. Baseline words written through the ring may not.
+have their frequency in range, and their phase may exceed the clamp by up to F/2. Baseline words written
+through the ring may lie outside both ranges.
 
 Descriptor
 ~~~~~~~~~~
@@ -187,9 +188,9 @@ preload sets w to -1, 0 or +1 (see "Hand-over"). While a burst is pending:
     w(n+1) = w(n) + nominal_count(n) - nco_count(n)
 
 saturated to [-2, +2]. nominal_count(n) is the burst timer's 11 or 12 for cycle n. When the unsaturated
-update leaves [-1, +1] while w(n) was inside it, LANE_SHIFT_ERRORS increments. While no burst is pending w
-holds. The NCO symbol in lane 0 of cycle n has the nominal index nco_base(n) = m0(n) - w(n), where m0(n) is
-the burst timer's nominal index of the cycle's first nominal symbol.
+update leaves [-1, +1] while w(n) was inside it, LANE_SHIFT_ERRORS increments at edge n+3. While no burst is
+pending w holds. The NCO symbol in lane 0 of cycle n has the nominal index nco_base(n) = m0(n) - w(n), where
+m0(n) is the burst timer's nominal index of the cycle's first nominal symbol.
 
 Interpolator
 ------------
@@ -252,8 +253,8 @@ Loop filter
 -----------
 
 The gain pair for E(n) is chosen by acq(n): KP_ACQ and KI_ACQ when acq(n) = 1, KP_TRK and KI_TRK otherwise.
-The gain registers are read in cycle n+11. The products are registered at edge n+12 and applied at edge n+13
-(see "NCO and loop update" for when they are applied at all):
+The gain registers and LOCK_THRESHOLD are read in cycle n+11. The products are registered at edge n+12 and
+applied at edge n+13 (see "NCO and loop update" for when they are applied at all):
 
     c = saturate((Kp x E) << P_SHIFT, -(2^24 - 1), 2^24 - 1)
 
@@ -279,13 +280,17 @@ in samples per symbol, the linearized loop is
 with Gp = Kp x 2^3 x K / 2^27 and Gi = Ki x 2^-8 x K / 2^27. Its characteristic polynomial
 z^13 (z - 1)^2 + Gp (z - 1) + 11.71 Gi has every root inside the unit circle for every Kp and Ki with
 1 <= Ki <= Kp <= 255, for every K from 1,000 to 5,000 (checked at every integer pair). With Ki = 0 the frequency
-holds and the other roots stay inside. At Kp = Ki = 255 and K = 3,900 the largest root is 0.994. The proportional path alone stays stable up to Gp = 0.116, and Kp = 255 gives Gp = 0.059 at
-K = 3,900, so the gain range has a margin of two. The allowed gain settings are therefore:
+holds and the other roots stay inside. At Kp = Ki = 255 and K = 3,900 the largest root is 0.994. The
+proportional path alone stays stable up to Gp = 0.116, and Kp = 255 gives Gp = 0.059 at K = 3,900, so the gain
+range has a margin of two. The allowed gain settings are therefore:
 
 * 1 <= Kp <= 255 and 0 <= Ki <= Kp, for both pairs.
 
-Settings outside this range are accepted by the registers but are not supported. The model confirms the
-analysis in the time domain (see "Verification").
+Settings outside this range are accepted by the registers but are not supported. The linearized loop is
+stable for every allowed setting. Acquisition within a burst depends on the gains, the frequency offset and the
+starting phase error. During the preamble the acquisition integral gain turns the starting error, seen through
+the loop delay, into a frequency step, and a setting that cannot follow the offset plus that step slips whole
+symbols (see "Loop stability in the model").
 
 Lock and error energy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -366,12 +371,13 @@ candidate c is handled as follows, in this order:
 ======================================= ===============================================================
 Pulse                                   Action at edge c
 ======================================= ===============================================================
-first pulse after core reset            frame start, cycle-aligned; FRAME_NUMBER becomes 0 (it resets
-                                        to 16'hFFFF); not counted
+first pulse after core reset            frame start, cycle-aligned; FRAME_NUMBER increments (from its
+                                        reset value 16'hFFFF to 0); not counted
 c = P                                   agrees: the frame start by prediction; frame valid is set
-c = L + 1                               late by one: the current frame is re-timed to start at c,
-                                        cycle-aligned, without a bank swap and without a change of
-                                        FRAME_NUMBER or positions; counted; frame valid cleared
+c = L + 1                               late by one: the current frame is re-timed to start at c
+                                        (L = c, P = c + 132,812), cycle-aligned, without a bank swap
+                                        and without a change of FRAME_NUMBER or positions; counted;
+                                        frame valid cleared
 c = P - 1 and h = 1 (132,813 predicted) early by one: frame start, half-cycle; counted; frame valid
                                         unchanged
 c = P - 1 and h = 0 (132,812 predicted) early by one: frame start, cycle-aligned; counted; frame valid
@@ -422,10 +428,10 @@ A read is decided in cycle d when all of these hold in cycle d:
 
 * frame valid is set and CONTROL[0] (release enable) is 1;
 * the grant slot is free: no descriptor is between its read and the end of its release check, and the
-  staging register is empty;
+  staging register is empty and not reserved (a kept descriptor reserves it from its release check);
 * a descriptor is available: the active bank has unread descriptors, or the cycle lies in the commit window
   (1 <= P - d <= 64), every descriptor of the active bank has been read and the fill bank has unread ones;
-* no write to the same bank is checked in cycle d.
+* no write to the same bank is checked in cycle d (a transfer discarded for its frame bits is no write).
 
 The read pointer of that bank advances at edge d+1, the read is presented in cycle d+1, and the descriptor is
 registered at edge d+3. Cycle r = d+3 is its release cycle, in which it is checked. Its start position is
@@ -561,10 +567,10 @@ Burst report
 At edge E+1 the block builds one 64-bit report for the burst that ended in cycle E and pushes it into the
 report FIFO at edge E+2. Its fields, with their widths and truncation, are given in the interface description.
 The phase offset is d of the ending state and the frequency F(E), both truncated toward minus infinity. The
-error energy is min(energy >> 12, 65535), where energy is the 40-bit sum of Q over the burst's applied updates,
-lock is 1 when the lock counter in cycle E is at least 16 (see "Lock and error energy"), and the
-source bit is 1 when the burst started from its baseline word and 0 when it started from a stored loop state or
-a forward.
+error energy is min(energy >> 12, 65535), where energy is the 40-bit sum of Q over the updates applied up to
+edge E, lock is 1 when the lock counter in cycle E is at least 16 (see "Lock and error energy"), and the source
+bit is 1 when the burst started from its baseline word and 0 when it started from a stored loop state or a
+forward.
 
 The FIFO holds 4 reports, counting the one on the port. A transfer takes place at edge n+1 when ``rpt_valid``
 and ``rpt_ready`` are both high in cycle n. Because ``rpt_ready`` is registered at the port, the block learns of
@@ -573,7 +579,8 @@ one cycle:
 
 * in cycle m the block pops the head when ``rpt_valid`` and ``rpt_ready`` were both high in cycle m-1;
 * ``rpt_valid`` in cycle m+1 is high when it is low in cycle m and the FIFO, after the pop of cycle m, is not
-  empty; ``rpt_data`` in cycle m+1 is then the head after that pop, and 0 whenever ``rpt_valid`` is low;
+  empty; ``rpt_data`` in cycle m+1 is then the head after that pop, and 0 whenever ``rpt_valid`` is low outside
+  cycle k+2 of a core reset;
 * a report pushed at edge m+1 is dropped, and REPORT_DROPPED increments, when the FIFO holds 4 reports after
   the pop of cycle m.
 
@@ -589,8 +596,8 @@ then the data word. The header carries the destination node, a write bit, a resp
 
 Ring timing, with the header applied in ring cycle M:
 
-* the header is in the input register in ring cycle M+1 and the data word in M+2; a header not followed by a
-  valid word is discarded;
+* the header is in the input register in ring cycle M+1 and the data word in M+2; a header for this node not
+  followed by a valid word is discarded; one for another node has already been forwarded;
 * a packet whose destination differs from ``ring_node_id``, and every response, is forwarded unchanged: its
   words leave on ``ring_out_valid`` and ``ring_out_data`` in ring cycles M+2 and M+3;
 * a request for this node is absorbed in ring cycle M+2. When the core is seen in reset in that cycle, the
@@ -607,8 +614,9 @@ Clock-domain handshake
 
 The ring side keeps the request toggle and its last-seen copy of the core's acknowledge toggle. The core side
 keeps the acknowledge toggle and its last-seen copy of the request toggle. Each toggle crosses through a
-``sync_2ff``, and so does each domain's reset state (the output of its ``reset_sync``). The request fields and
-the response data are held stable from the toggle until the other side has acted, so they are sampled directly.
+``sync_2ff``, and so does each domain's reset state (the output of its ``reset_sync``). The request fields are
+held stable from the request toggle, and the response from the acknowledge toggle (a window read's data from
+one core edge after it), until the other side has acted, so they are sampled directly.
 
 The receiving side of a toggle acts on a change as follows. Let t be the first cycle in which the synchronized
 toggle differs from the last-seen copy. When the other domain's synchronized reset state is inactive in cycles
@@ -622,9 +630,10 @@ Core side. The access is latched from the ring's request registers at edge t+3, 
 first cycle. A register access completes at edge x+1: a read returns the register value of cycle x, and a write
 sets the register from edge x+1. A window access waits for its SRAM (see "SRAM arbitration"): with p the first
 cycle from x+1 on in which its SRAM is free, a read completes at edge p+2 and a baseline commit at edge p+1.
-At the completion edge the acknowledge toggle changes, the read data and status are latched for the ring, and
-ACCESS_COUNT increments. An access to an unlisted address completes at edge x+1 with status 10 and data 0. A
-write to a read-only register is ignored and completes normally.
+At the completion edge the acknowledge toggle changes, the status and the data are latched for the ring, and
+ACCESS_COUNT increments. A window read's data is latched one core edge after the toggle. An access to an
+unlisted address completes at edge x+1 with status 10 and data 0. A write to a read-only register is ignored
+and completes normally.
 
 Ring side. While a request is outstanding, the node answers it with status 01 and data 0 when the core is seen
 in reset in any cycle u, leaving in ring cycles u+1 and u+2, and it then reloads its copy of the acknowledge
@@ -669,6 +678,8 @@ holds its reset value in cycle k+3. When ``rst_n`` returns high in cycle r, the 
 and edge r+3 is the first functional edge. ``map_ready``, ``rpt_valid``, ``eq_symbol_valid``,
 ``eq_burst_start`` and ``eq_burst_end`` are ANDed with the inverted reset at the pin, so they are low in every
 cycle in which the core reset is asserted, and no transfer is accepted at the edge that ends such a cycle.
+The data registers hold their reset values from cycle k+3, so ``eq_symbol`` and ``rpt_data`` may still show
+data in cycle k+2.
 The core reset clears the grant queue, the staging register, the NCO and loop filter, state_valid, the report
 FIFO, every register of the register file (to the reset values above) and the core side of the handshake, except
 the response data and status. Those keep their value until the next access completes, because the ring samples
@@ -811,27 +822,44 @@ The record formats are those of the bench data files. In addition:
   with N the data of its HANDOVER_MAX read.
 
 Loop stability in the model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The linear analysis (see "Stability") was checked with the model on one 24,000-symbol burst of preamble type 3,
-60 ppm frequency offset and a starting phase error of 0.15 symbol, measuring the NCO's phase error against the
-transmitter in every cycle:
+The loop was run in the model (``model/loop_stability.py``, run r27) on one 24,000-symbol burst of preamble type
+3 from an ONU whose symbol period is 60 ppm longer than nominal, at the bench's amplitude (level +-3 at 21 LSB).
+The ONU's baseline word has frequency 0 and a phase offset 0.15 symbol below or above its true offset, so the
+starting error (stored minus true offset) is -0.15 or +0.15 symbol, and +0.15 has the sign of the frequency
+offset. The NCO's phase error against the transmitter is taken at every symbol, whole-symbol slips included.
+Each row gives the range over 12 noise draws, each with its own noise, payload and true offset:
 
-=============================== ============ ================ =================================
-KP_ACQ, KI_ACQ, KP_TRK, KI_TRK  Final F      Largest error in  Result
-                                (ppm)        the second half
-=============================== ============ ================ =================================
-255, 255, 255, 255              59.6         0.031 symbol     stable, locked
-255, 0, 255, 0                  0.0          0.047 symbol     stable, proportional only
-128, 128, 128, 128              59.6         0.020 symbol     stable, locked
-64, 16, 64, 16                  55.8         0.025 symbol     stable, locked
-255, 255, 21, 21                68.9         0.060 symbol     stable, still settling
-1, 1, 1, 1                      -7.4         0.50 symbol      too slow to follow 60 ppm
-=============================== ============ ================ =================================
+=============================== ======== ============= ============== ==========================================
+KP_ACQ, KI_ACQ, KP_TRK, KI_TRK  Starting Final F       Largest error  Result
+                                error    (ppm)         in the second
+                                                       half (symbol)
+=============================== ======== ============= ============== ==========================================
+255, 255, 255, 255              -0.15    52.3 to 63.5  0.021 to 0.038 locked
+255, 255, 255, 255              +0.15    52.3 to 63.5  0.021 to 0.038 locked
+255, 0, 255, 0                  -0.15    0.0           0.043 to 0.070 proportional only, follows
+255, 0, 255, 0                  +0.15    0.0           0.043 to 0.070 proportional only, follows
+128, 128, 128, 128              -0.15    54.9 to 63.1  0.014 to 0.027 locked
+128, 128, 128, 128              +0.15    54.9 to 63.2  0.014 to 0.027 locked
+64, 16, 64, 16                  -0.15    31.5 to 59.7  0.037 to 0.59  ends within 0.01 symbol in 10 draws and
+                                                                      0.58 to 0.59 symbol off in 2
+64, 16, 64, 16                  +0.15    2.6 to 64.8   0.18 to 1.15   ends within 0.04 symbol in 3 draws and
+                                                                      0.47 to 1.15 symbol off in 9
+255, 255, 21, 21                -0.15    64.0 to 69.6  0.064 to 0.093 still settling
+255, 255, 21, 21                +0.15    -95.1 to      3.28 to 3.64   F of the wrong sign, slips 3.3 to 3.6
+                                         -74.8                        symbols
+1, 1, 1, 1                      -0.15    -6.9 to -6.2  1.66 to 1.67   too slow to follow 60 ppm
+1, 1, 1, 1                      +0.15    -7.6 to -7.1  1.38 to 1.39   too slow to follow 60 ppm
+=============================== ======== ============= ============== ==========================================
 
-With a full-scale signal (level +-3 at 30 LSB, K about 3,900) and 100 ppm, the 255/255 setting settles to
-0.029 symbol. No allowed setting diverges. Small gains are stable but cannot follow a large frequency offset,
-which is a matter of the gain choice and not of stability.
+With a full-scale signal (level +-3 at 30 LSB, K about 3,900) and 100 ppm, the 255, 255, 255, 255 setting keeps
+within 0.025 to 0.040 symbol in the second half for either sign, over the same 12 draws.
+
+With KI_ACQ at 255 the preamble turns the starting error, seen through the loop delay, into a frequency step
+of the opposite sign. In both settings with KP_ACQ and KI_ACQ at 255, F leaves the preamble at 98.6 to 106.9
+ppm for -0.15 and at -89.1 to -82.4 ppm for +0.15, against the true 60 ppm. When the error has the offset's sign, tracking therefore starts some 145 ppm
+from the offset, and the slow tracking pair of 255, 255, 21, 21 cannot pull it back before the detector slips.
 
 Test plan
 ~~~~~~~~~

@@ -44,7 +44,7 @@ reason = "The request fields are held until the acknowledge and loaded under the
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.response_data", "u_register_file.response_error"]
-reason = "The response is held from the acknowledge toggle on and sampled under the synchronized acknowledge."
+reason = "The response is held from the acknowledge toggle on, a window read's data from one core edge after it, and sampled under the synchronized acknowledge."
 
 [[crossing]]
 scheme = "reset"

@@ -7,7 +7,7 @@ With the starting error (stored minus true offset) of the frequency offset's sig
 ends the burst with F of the wrong sign and slips over three symbols, and 64, 16, 64, 16 does not follow the
 offset. Run r27 measures every row for both signs.
 
-``python3 model/loop_stability.py`` (commit of this record) plays one 24,000-symbol burst of preamble type 3 at
+``python3 model/loop_stability.py`` (commit ac47362) plays one 24,000-symbol burst of preamble type 3 at
 60 ppm through the reference model with the case generator's transmitter and equalizer stand-in, for each of
 the 6 settings, both signs and 12 noise draws (seeds 1 to 12), 144 runs in 36 s on 8 workers. It takes the
 NCO's phase error against the transmitter at every symbol from the model's symbol records, so whole-symbol

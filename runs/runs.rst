@@ -54,7 +54,7 @@ r25 bb9a0b8, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0   
 r26 2c99462, clean synthesis,    synthesis, size   n/a     n/a       n/a    n/a      n/a   n/a       r26_size_limit
     size check at 50,000 planned PASS
     cells
-r27 b0e5124, model: one burst,   model, 144 runs   n/a     n/a       n/a    n/a      n/a   n/a       r27_loop_stability
+r27 ac47362, model: one burst,   model, 144 runs   n/a     n/a       n/a    n/a      n/a   n/a       r27_loop_stability
     both signs of the starting
     error
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -858,8 +858,9 @@ within 0.025 to 0.040 symbol in the second half for either sign, over the same 1
 
 With KI_ACQ at 255 the preamble turns the starting error, seen through the loop delay, into a frequency step
 of the opposite sign. In both settings with KP_ACQ and KI_ACQ at 255, F leaves the preamble at 98.6 to 106.9
-ppm for -0.15 and at -89.1 to -82.4 ppm for +0.15, against the true 60 ppm. When the error has the offset's sign, tracking therefore starts some 145 ppm
-from the offset, and the slow tracking pair of 255, 255, 21, 21 cannot pull it back before the detector slips.
+ppm for -0.15 and at -89.1 to -82.4 ppm for +0.15, against the true 60 ppm. When the error has the offset's
+sign, tracking therefore starts some 145 ppm from the offset, and the slow tracking pair of 255, 255, 21, 21
+cannot pull it back before the detector slips.
 
 Test plan
 ~~~~~~~~~

@@ -57,4 +57,7 @@ r26 2c99462, clean synthesis,    synthesis, size   n/a     n/a       n/a    n/a 
 r27 ac47362, model: one burst,   model, 144 runs   n/a     n/a       n/a    n/a      n/a   n/a       r27_loop_stability
     both signs of the starting
     error
+r28 cbc8599, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0        0     10,454    r28_release_limits
+    --release at 50,000 planned  (29 passed)
+    cells
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -19,7 +19,10 @@ lock and goals applied, and every own script, the hand-off and its model and LEF
 twice after faults in the ECO timing round that the commits after its start fixed (runs/r23_release_2_0.rst).
 Run r25, `make signoff SIGNOFF_ARGS=--release` of bb9a0b8 in a second clean clone after it, ran in one piece and
 gave SIGNOFF PASS (29 passed) with nothing open and the record check against r23 (18 of 18), and every own script
-passed. It rebuilt r23's layout byte for byte at every stage (runs/r25_release_2_0.rst). The margins are small (setup +4.1 ps at SS, hold +6.1 ps at FF), and every timing figure through an SRAM rests on
+passed. It rebuilt r23's layout byte for byte at every stage (runs/r25_release_2_0.rst). Run r28, the same
+release run of the same RTL and flow under the limits file with 50,000 planned cells, gave SIGNOFF PASS (29
+passed) with the same figures (runs/r28_release_limits.rst). The margins are small (setup +4.1 ps at SS,
+hold +6.1 ps at FF), and every timing figure through an SRAM rests on
 the SRAMs' typical-only view and is an estimate. The RTL and the outline are frozen (specification, section RTL
 freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 
@@ -36,7 +39,7 @@ freeze): a die of 161.274 x 116.385 um and a core of 156.924 x 112.05 um.
 | Port skew | limit of the sign-off clocks check (47.05 ps) | 40.7 ps | r23 |
 | Clock slew | 60 ps | 35.2 ps | r23 |
 | Data slew | 320 ps (Liberty) | 268 ps | r23 |
-| Size | about 50,000 cells; the size check allows 75,000 logic cells | 52,695 logic cells in the synthesized netlist (size check passes), 59,585 placed cells with the 885 spares | r26, r23 |
+| Size | about 50,000 cells; the size check allows 75,000 logic cells | 52,695 logic cells in the synthesized netlist (size check passes), 59,585 placed cells with the 885 spares | r28, r26, r23 |
 | Outline | about 1.4:1, 54% start; die area at most 18,770 um2 | die 161.274 x 116.385 um (18,769.9 um2), core 156.924 x 112.05 um (1.40:1), 54.1% | r23 |
 | Utilization | at most 65% (own limit) | 59.8% | r23 |
 | Layers | M1 to M7 | routed on M2 to M7, 94 um on M7, nothing on M8 or M9 | r23 |

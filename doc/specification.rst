@@ -824,41 +824,46 @@ The record formats are those of the bench data files. In addition:
 Loop stability in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop was run in the model (``model/loop_stability.py``, run r27) on one 24,000-symbol burst of preamble type
-3 from an ONU whose symbol period is 60 ppm longer than nominal, at the bench's amplitude (level +-3 at 21 LSB).
-The ONU's baseline word has frequency 0 and a phase offset 0.15 symbol below or above its true offset, so the
-starting error (stored minus true offset) is -0.15 or +0.15 symbol, and +0.15 has the sign of the frequency
-offset. The NCO's phase error against the transmitter is taken at every symbol, whole-symbol slips included.
-Each row gives the range over 12 noise draws, each with its own noise, payload and true offset:
+The loop was run in the model (``model/loop_stability.py``, run r29) on one 24,000-symbol burst of preamble type
+3 from an ONU whose symbol period is 60 ppm longer than nominal, at the bench's amplitude (level +-3 at 21 LSB)
+with the case generator's noise (Gaussian, 0.4 LSB rms, added to each sample before it is rounded). The ONU's
+baseline word has frequency 0 and a phase offset 0.15 symbol below or above its true offset, so the starting
+error (stored minus true offset) is -0.15 or +0.15 symbol, and +0.15 has the sign of the frequency offset.
+Because T_NOM is rounded down, the error of a burst preloaded most of a frame ahead is up to 0.004 symbol lower
+at its first symbol. The NCO's phase error against the transmitter is taken at every symbol, whole-symbol slips
+included. Each row gives the range over 48 draws. Every draw has its own noise, payload and true offset, and its
+own start symbol, drawn uniformly from 0 to 1,531,200 so that the burst lies anywhere in its frame and ends
+within it. Every row uses the same 48 draws.
 
 =============================== ======== ============= ============== ==========================================
 KP_ACQ, KI_ACQ, KP_TRK, KI_TRK  Starting Final F       Largest error  Result
                                 error    (ppm)         in the second
                                                        half (symbol)
 =============================== ======== ============= ============== ==========================================
-255, 255, 255, 255              -0.15    52.3 to 63.5  0.021 to 0.038 locked
-255, 255, 255, 255              +0.15    52.3 to 63.5  0.021 to 0.038 locked
-255, 0, 255, 0                  -0.15    0.0           0.043 to 0.070 proportional only, follows
-255, 0, 255, 0                  +0.15    0.0           0.043 to 0.070 proportional only, follows
-128, 128, 128, 128              -0.15    54.9 to 63.1  0.014 to 0.027 locked
-128, 128, 128, 128              +0.15    54.9 to 63.2  0.014 to 0.027 locked
-64, 16, 64, 16                  -0.15    31.5 to 59.7  0.037 to 0.59  ends within 0.01 symbol in 10 draws and
-                                                                      0.58 to 0.59 symbol off in 2
-64, 16, 64, 16                  +0.15    2.6 to 64.8   0.18 to 1.15   ends within 0.04 symbol in 3 draws and
-                                                                      0.47 to 1.15 symbol off in 9
-255, 255, 21, 21                -0.15    64.0 to 69.6  0.064 to 0.093 still settling
-255, 255, 21, 21                +0.15    -95.1 to      3.28 to 3.64   F of the wrong sign, slips 3.3 to 3.6
-                                         -74.8                        symbols
-1, 1, 1, 1                      -0.15    -6.9 to -6.2  1.66 to 1.67   too slow to follow 60 ppm
-1, 1, 1, 1                      +0.15    -7.6 to -7.1  1.38 to 1.39   too slow to follow 60 ppm
+255, 255, 255, 255              -0.15    49.5 to 70.5  0.019 to 0.045 locked
+255, 255, 255, 255              +0.15    49.5 to 70.5  0.019 to 0.045 locked
+255, 0, 255, 0                  -0.15    0.0           0.046 to 0.069 proportional only, follows
+255, 0, 255, 0                  +0.15    0.0           0.046 to 0.069 proportional only, follows
+128, 128, 128, 128              -0.15    53.9 to 65.4  0.013 to 0.029 locked
+128, 128, 128, 128              +0.15    53.9 to 65.3  0.012 to 0.029 locked
+64, 16, 64, 16                  -0.15    9.1 to 64.6   0.034 to 1.08  ends within 0.02 symbol in 44 draws and
+                                                                      0.62 to 1.08 symbol off in 4
+64, 16, 64, 16                  +0.15    0.9 to 66.0   0.108 to 1.16  ends within 0.04 symbol in 12 draws and
+                                                                      0.44 to 1.16 symbol off in 36
+255, 255, 21, 21                -0.15    33.9 to 68.7  0.064 to 0.271 still settling, ends 0.03 to 0.21 symbol
+                                                                      off
+255, 255, 21, 21                +0.15    -93.4 to      3.17 to 3.58   F of the wrong sign, slips 3.2 to 3.6
+                                         -72.7                        symbols
+1, 1, 1, 1                      -0.15    -7.2 to -6.2  1.66 to 1.68   too slow to follow 60 ppm
+1, 1, 1, 1                      +0.15    -7.8 to -6.9  1.38 to 1.39   too slow to follow 60 ppm
 =============================== ======== ============= ============== ==========================================
 
 With a full-scale signal (level +-3 at 30 LSB, K about 3,900) and 100 ppm, the 255, 255, 255, 255 setting keeps
-within 0.025 to 0.040 symbol in the second half for either sign, over the same 12 draws.
+within 0.021 to 0.047 symbol in the second half for either sign, over the same 48 draws.
 
 With KI_ACQ at 255 the preamble turns the starting error, seen through the loop delay, into a frequency step
-of the opposite sign. In both settings with KP_ACQ and KI_ACQ at 255, F leaves the preamble at 98.6 to 106.9
-ppm for -0.15 and at -89.1 to -82.4 ppm for +0.15, against the true 60 ppm. When the error has the offset's
+of the opposite sign. In both settings with KP_ACQ and KI_ACQ at 255, F leaves the preamble at 100.3 to 113.5
+ppm for -0.15 and at -90.1 to -79.7 ppm for +0.15, against the true 60 ppm. When the error has the offset's
 sign, tracking therefore starts some 145 ppm from the offset, and the slow tracking pair of 255, 255, 21, 21
 cannot pull it back before the detector slips.
 

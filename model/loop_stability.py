@@ -13,7 +13,6 @@ from gen_cases import C0, FRAME_CYCLES, SYMBOL_SAMPLES, Bench, Onu, Scenario, se
 SETTINGS = [(255, 255, 255, 255), (255, 0, 255, 0), (128, 128, 128, 128), (64, 16, 64, 16),
             (255, 255, 21, 21), (1, 1, 1, 1)]
 ONU_ID = 3
-START = 400
 LENGTH = 24000
 PREAMBLE_TYPE = 3
 START_ERROR = 0.15
@@ -25,11 +24,11 @@ PREAMBLE_END = 256 + 13 * 12
 class Probe(Bench):
     """Bench that also reads the phase of every symbol that the model's NCO takes in the burst."""
 
-    def __init__(self, scenario, model, onu):
+    def __init__(self, scenario, model, onu, start):
         super().__init__(scenario)
         self.model = model
         self.period = SYMBOL_SAMPLES * (1 + onu.ppm * 1e-6)
-        self.first = 12 * C0 + (FRAME_SYMBOLS + START) * SYMBOL_SAMPLES + onu.phase
+        self.first = 12 * C0 + (FRAME_SYMBOLS + start) * SYMBOL_SAMPLES + onu.phase
         self.errors = []
         self.preamble_frequency = None
         self.final_frequency = None
@@ -52,26 +51,30 @@ class Probe(Bench):
 def measure(gains, sign, seed, ppm):
     sc = Scenario("loop_stability", 0, seed)
     onu = Onu(ONU_ID, float(sc.random.uniform(-0.3, 0.3)), ppm)
+    # anywhere in frame 1 that ends within it
+    start = int(sc.random.integers(0, FRAME_SYMBOLS - LENGTH + 1))
     setup(sc, [], gains=gains)
     stored = onu.phase + sign * START_ERROR * SYMBOL_SAMPLES
     sc.baseline(20, onu.onu, onu.baseline_word(phase=stored))
-    sc.map(400, onu.onu, START, LENGTH, PREAMBLE_TYPE, 1)
-    sc.transmit(onu, 1, START, LENGTH, PREAMBLE_TYPE)
-    sc.cycles = C0 + FRAME_CYCLES + int((START + LENGTH) / 11.7) + 200
+    sc.map(400, onu.onu, start, LENGTH, PREAMBLE_TYPE, 1)
+    sc.transmit(onu, 1, start, LENGTH, PREAMBLE_TYPE)
+    sc.cycles = C0 + FRAME_CYCLES + int((start + LENGTH) / 11.7) + 200
     sc.finish_samples()
     model = Model()
-    bench = Probe(sc, model, onu)
+    bench = Probe(sc, model, onu, start)
     model.run(sc.cycles, bench)
     if bench.final_frequency is None or bench.errors[-1][0] < LENGTH - 12:
         raise RuntimeError(f"{gains} {sign:+d} seed {seed}: the burst did not end")
-    # a stored offset beyond the clamp would start from another error
-    if abs(bench.errors[0][1] - sign * START_ERROR) > 0.002:
+    # a stored offset beyond the clamp would start from another error. The NCO waits at T_NOM, which is
+    # 0.36 phase unit short, from the preload to the burst, so a late burst starts up to 0.004 symbol early.
+    if abs(bench.errors[0][1] - sign * START_ERROR) > 0.006:
         raise RuntimeError(f"{gains} {sign:+d} seed {seed}: starting error {bench.errors[0][1]:.3f}")
     second_half = [abs(error) for index, error in bench.errors if index >= LENGTH // 2]
     return {
         "gains": gains,
         "sign": sign,
         "seed": seed,
+        "symbol": start,
         "start": bench.errors[0][1],
         "end": bench.errors[-1][1],
         "largest": max(second_half),
@@ -82,7 +85,7 @@ def measure(gains, sign, seed, ppm):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 13)))
+    parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 49)))
     parser.add_argument("--ppm", type=float, default=60.0, help="ONU symbol period above nominal")
     parser.add_argument("--level", type=float, default=21.0, help="LSB of PAM4 level 3")
     parser.add_argument("--gains", help="one setting, as KP_ACQ,KI_ACQ,KP_TRK,KI_TRK")
@@ -94,10 +97,10 @@ def main():
     runs = [(gains, sign, seed, arguments.ppm) for gains in settings for sign in (-1, 1) for seed in arguments.seeds]
     with ProcessPoolExecutor(arguments.jobs) as pool:
         results = list(pool.map(measure, *zip(*runs)))
-    print("gains                sign seed  start_error  end_error  largest_2nd_half  preamble_ppm  final_ppm")
+    print("gains                sign seed  start_symbol  start_error  end_error  largest_2nd_half  preamble_ppm  final_ppm")
     for result in results:
         gains = ",".join(str(value) for value in result["gains"])
-        print(f"{gains:20s} {result['sign']:+d}   {result['seed']:4d}  {result['start']:+10.3f}  "
+        print(f"{gains:20s} {result['sign']:+d}   {result['seed']:4d}  {result['symbol']:12d}  {result['start']:+11.3f}  "
               f"{result['end']:+9.3f}  {result['largest']:16.3f}  {result['preamble_ppm']:+12.1f}  {result['ppm']:+9.1f}")
     return 0
 

@@ -833,7 +833,8 @@ Because T_NOM is rounded down, the error of a burst preloaded most of a frame ah
 at its first symbol. The NCO's phase error against the transmitter is taken at every symbol, whole-symbol slips
 included. Each row gives the range over 48 draws. Every draw has its own noise, payload and true offset, and its
 own start symbol, drawn uniformly from 0 to 1,531,200 so that the burst lies anywhere in its frame and ends
-within it. Every row uses the same 48 draws.
+within it. Every row uses the same 48 draws. The ranges are those of the draws and not bounds. Placed at symbol
+2,000 of its frame, the burst of 255, 255, 21, 21 at -0.15 reached 0.402 symbol in one of 12 draws.
 
 =============================== ======== ============= ============== ==========================================
 KP_ACQ, KI_ACQ, KP_TRK, KI_TRK  Starting Final F       Largest error  Result

@@ -60,4 +60,7 @@ r27 ac47362, model: one burst,   model, 144 runs   n/a     n/a       n/a    n/a 
 r28 cbc8599, clean clone,        GDS, SIGNOFF PASS +4.1    0         +6.1   0        0     10,454    r28_release_limits
     --release at 50,000 planned  (29 passed)
     cells
+r29 21f5e4f, model: burst start  model, 672 runs   n/a     n/a       n/a    n/a      n/a   n/a       r29_loop_stability_frame
+    drawn over the frame, 48
+    draws
 === ============================ ================= ======= ========= ====== ======== ===== ========= ===========

@@ -831,10 +831,10 @@ baseline word has frequency 0 and a phase offset 0.15 symbol below or above its 
 error (stored minus true offset) is -0.15 or +0.15 symbol, and +0.15 has the sign of the frequency offset.
 Because T_NOM is rounded down, the error of a burst preloaded most of a frame ahead is up to 0.004 symbol lower
 at its first symbol. The NCO's phase error against the transmitter is taken at every symbol, whole-symbol slips
-included. Each row gives the range over 48 draws. Every draw has its own noise, payload and true offset, and its
-own start symbol, drawn uniformly from 0 to 1,531,200 so that the burst lies anywhere in its frame and ends
-within it. Every row uses the same 48 draws. The ranges are those of the draws and not bounds. Placed at symbol
-2,000 of its frame, the burst of 255, 255, 21, 21 at -0.15 reached 0.402 symbol in one of 12 draws.
+included. Each row gives the range over the same 48 draws. Every draw has its own noise, payload and true
+offset, and its own start symbol, drawn uniformly from 0 to 1,531,200 so that the burst lies anywhere in its
+frame and ends within it. The ranges are those of the draws and not bounds. Placed at symbol 2,000 of its frame,
+the burst of 255, 255, 21, 21 at -0.15 reached 0.402 symbol in one of 12 draws.
 
 =============================== ======== ============= ============== ==========================================
 KP_ACQ, KI_ACQ, KP_TRK, KI_TRK  Starting Final F       Largest error  Result

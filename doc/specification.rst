@@ -824,17 +824,19 @@ The record formats are those of the bench data files. In addition:
 Loop stability in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop was run in the model (``model/loop_stability.py``, run r29) on one 24,000-symbol burst of preamble type
-3 from an ONU whose symbol period is 60 ppm longer than nominal, at the bench's amplitude (level +-3 at 21 LSB)
-with the case generator's noise (Gaussian, 0.4 LSB rms, added to each sample before it is rounded). The ONU's
-baseline word has frequency 0 and a phase offset 0.15 symbol below or above its true offset, so the starting
-error (stored minus true offset) is -0.15 or +0.15 symbol, and +0.15 has the sign of the frequency offset.
-Because T_NOM is rounded down, the error of a burst preloaded most of a frame ahead is up to 0.004 symbol lower
-at its first symbol. The NCO's phase error against the transmitter is taken at every symbol, whole-symbol slips
-included. Each row gives the range over the same 48 draws. Every draw has its own noise, payload and true
-offset, and its own start symbol, drawn uniformly from 0 to 1,531,200 so that the burst lies anywhere in its
-frame and ends within it. The ranges are those of the draws and not bounds. Placed at symbol 2,000 of its frame,
-the burst of 255, 255, 21, 21 at -0.15 reached 0.402 symbol in one of 12 draws.
+The loop was run in the model, built with TAPS = 4 as the block is (``model/loop_stability.py``, run r29), on
+one 24,000-symbol burst of preamble type 3 from an ONU whose symbol period is 60 ppm longer than nominal, at the
+bench's amplitude (level +-3 at 21 LSB) with the case generator's noise (Gaussian, 0.4 LSB rms, added to each
+sample before it is rounded). The ONU's baseline word has frequency 0 and a phase offset 0.15 symbol below or
+above its true offset, so the starting error (stored minus true offset) is -0.15 or +0.15 symbol, and +0.15 has
+the sign of the frequency offset. Because T_NOM is rounded down, the error of a burst preloaded most of a frame
+ahead is up to 0.004 symbol lower at its first symbol. The NCO's phase error against the transmitter is taken at
+every symbol, whole-symbol slips included. Each row gives the range over the same 48 draws. Every draw has its
+own noise, payload and true offset, and its own start symbol, drawn uniformly from 0 to 1,531,200 so that the
+burst lies anywhere in its frame and ends within it. The ranges are those of the draws and not bounds. Placed at
+symbol 2,000 of its frame, the burst of 255, 255, 21, 21 at -0.15 reached 0.402 symbol in one of 12 draws. The
+table and the figures below hold for TAPS = 4 only. Built with TAPS = 6 or 8, the model gives other figures over
+the same draws, and run r29 lists them.
 
 =============================== ======== ============= ============== ==========================================
 KP_ACQ, KI_ACQ, KP_TRK, KI_TRK  Starting Final F       Largest error  Result

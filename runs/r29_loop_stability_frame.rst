@@ -18,12 +18,13 @@ The figures are the largest error in the second half, in symbols, and the column
 r27. Run r29 measures the table again with the
 start drawn for each draw.
 
-``python3 model/loop_stability.py`` (commit 21f5e4f, in a clean clone) now draws each draw's start symbol
-uniformly from 0 to 1,531,200, so that the 24,000-symbol burst ends within its frame. The start comes from
-the draw's own generator, right after its true offset. The draws rose from 12 to 48 (seeds 1 to 48), since 12 start symbols
-sample a frame thinly. The 48 starts run from 32,659 to 1,489,836. The run made 576 bursts in 2 min 27 s on 12
-workers, and the full-scale run (``--ppm 100 --level 30 --gains 255,255,255,255``) 96 more. Both outputs are
-identical to those of the same script run in the working tree before the commit. Lines of seeds 1 and 5::
+``python3 model/loop_stability.py`` (commit 21f5e4f, in a clean clone) builds the model with TAPS = 4, the
+default of ``Model()`` and the block's value, and now draws each draw's start symbol uniformly from 0 to
+1,531,200, so that the 24,000-symbol burst ends within its frame. The start comes from the draw's own generator,
+right after its true offset. The draws rose from 12 to 48 (seeds 1 to 48), since 12 start symbols sample a frame
+thinly. The 48 starts run from 32,659 to 1,489,836. The run made 576 bursts in 2 min 27 s on 12 workers, and the
+full-scale run (``--ppm 100 --level 30 --gains 255,255,255,255``) 96 more. Both outputs are identical to those
+of the same script run in the working tree before the commit. Lines of seeds 1 and 5::
 
   gains                sign seed  start_symbol  start_error  end_error  largest_2nd_half  preamble_ppm  final_ppm
   255,255,255,255      -1      5         34686       -0.150     -0.002             0.041        +103.3      +55.1
@@ -72,3 +73,29 @@ traced. The ranges are those of the draws and not bounds. None of the 48 drawn s
 that symbol 2,000 gave for 255, 255, 21, 21 at -0.15, and the specification quotes that figure beside the
 table. Nothing of the RTL, cases or layout changed, and no RTL simulation, bench or sign-off check was run for
 this record.
+
+Other TAPS
+----------
+
+Every figure above, and the specification's table, is for TAPS = 4. The same script at commit 7e78992 was run
+again with only ``Model()`` changed to ``Model(taps=6)`` and to ``Model(taps=8)``, for the two settings that the
+table does not give as locked, over the same 48 seeds (``--gains 255,255,21,21`` and ``--gains 64,16,64,16``, 12
+workers, 384 bursts in 2 min 13 s):
+
+=================== ===== ============================ ============================ ============================
+Setting             Sign  TAPS = 4 (table)             TAPS = 6                     TAPS = 8
+=================== ===== ============================ ============================ ============================
+255, 255, 21, 21    -0.15 0.064 to 0.271,              0.063 to 0.423, 2 above 0.3, 0.064 to 0.519, 4 above 0.3,
+                          F 33.9 to 68.7 ppm           F 40.4 to 73.5 ppm           F 20.0 to 73.5 ppm
+255, 255, 21, 21    +0.15 3.17 to 3.58,                3.33 to 3.64,                3.38 to 3.70,
+                          F -93.4 to -72.7 ppm         F -95.5 to -78.8 ppm         F -97.7 to -80.0 ppm
+64, 16, 64, 16      -0.15 0.034 to 1.08, 4 of 48 off   0.013 to 0.041, all follow   0.010 to 0.025, all follow
+64, 16, 64, 16      +0.15 0.108 to 1.16, 36 of 48 off  0.053 to 0.961, 47 end       0.043 to 0.083, all follow,
+                                                       within 0.04                  F 55.5 to 57.3 ppm
+=================== ===== ============================ ============================ ============================
+
+The figures are the largest error in the second half, in symbols. F after the preamble for 255, 255, 21, 21
+moves from 100.3 to 113.5 ppm at TAPS = 4 to 107.8 to 115.8 ppm at TAPS = 6 and 111.4 to 118.1 ppm at TAPS = 8
+for -0.15. The table therefore does not carry over to another TAPS, and the specification says that it holds for
+TAPS = 4 only. The rows of 255, 255, 255, 255, of 255, 0, 255, 0, of 128, 128, 128, 128 and of 1, 1, 1, 1 were
+not run at TAPS = 6 or 8, and the modified script was not committed.
